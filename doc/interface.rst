@@ -1,0 +1,399 @@
+Sulmona-ATTN interface
+======================
+
+The engine has three 256-bit streaming ports on the core clock, a 32-bit
+register port on its own clock, and the scan ports. This page gives what
+you see at each of them, the frame formats, the registers, and the outcome
+wherever two requests meet on one resource. Numeric formats are defined in
+:doc:`plan` and the reference model ``model/attn_model.py`` computes them
+bit for bit.
+
+Ports of ``attn_engine``
+------------------------
+
+Every data input and output is registered next to its pin. All ports but
+the register port and ``rst_n`` are synchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 800 MHz in mission mode, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous to ``clk``
+   * - ``q_valid``, ``q_ready``
+     - in, out
+     - 1, 1
+     - Query handshake; a beat moves when both are high at a rising edge
+   * - ``q_data``
+     - in
+     - 256
+     - Sixteen BF16 values; value ``i`` in bits ``16*i+15 : 16*i``
+   * - ``q_last``
+     - in
+     - 1
+     - Marks the last beat of a query frame
+   * - ``kv_valid``, ``kv_ready``
+     - in, out
+     - 1, 1
+     - Append handshake
+   * - ``kv_data``
+     - in
+     - 256
+     - Thirty-two INT8 values; value ``i`` in bits ``8*i+7 : 8*i``
+   * - ``kv_exp``
+     - in
+     - 4
+     - Block exponent, read on beat 0 (K) and beat 4 (V) of a frame
+   * - ``kv_prefill``
+     - in
+     - 1
+     - Read on beat 0; a prefill token is stored and runs no step
+   * - ``kv_last``
+     - in
+     - 1
+     - Marks the last beat of an append frame
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - Result handshake
+   * - ``res_data``
+     - out
+     - 256
+     - Sixteen BF16 values, ordered as given below
+   * - ``res_last``
+     - out
+     - 1
+     - High on beat 31 of a result frame
+   * - ``reg_clk``
+     - in
+     - 1
+     - Register clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - Register-domain reset, active low, asynchronous to ``reg_clk``
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1, 1
+     - Four-phase request and acknowledge
+   * - ``reg_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 6
+     - Word address
+   * - ``reg_wdata``, ``reg_rdata``
+     - in, out
+     - 32, 32
+     - Write and read data
+   * - ``reg_err``
+     - out
+     - 1
+     - Valid while ``reg_ack`` is high; 1 when the access was dropped
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - Test mode; 0 in mission mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - Scan chains: 0 to 15 are the tiles' (four each, tile ``i`` on
+       ``4*i`` to ``4*i+3``), 16 to 18 the top's core-domain chains, 19 the
+       register-domain chain
+
+Query frames
+------------
+
+A query frame is 32 beats of 16 BF16 values, head-major. Beat ``b``
+carries elements ``16*(b mod 8)`` to ``16*(b mod 8)+15`` of query head
+``b div 8``. Head ``h`` is computed by tile ``h``. Each beat is converted
+on arrival to sixteen INT8 codes and one word exponent (see :doc:`plan`).
+
+The frame ends at the beat with ``q_last`` high. A frame whose last beat is
+not beat 31, or whose beat 31 has ``q_last`` low, is dropped: it counts in
+``DROPS``, and the port waits for the next frame. In the second case every
+following beat up to and including the next ``q_last`` belongs to the
+dropped frame.
+
+Append frames
+-------------
+
+An append frame carries one token: 8 beats, K in beats 0 to 3 and V in
+beats 4 to 7. Beat ``b`` carries elements ``32*(b mod 4)`` to
+``32*(b mod 4)+31`` of K or V. ``kv_exp`` on beat 0 is the K block
+exponent and on beat 4 the V block exponent. ``kv_prefill`` on beat 0
+marks a prefill token. Frame length errors are handled as for queries.
+
+The first 16 tokens after a clear are sink tokens and go to the sink
+store. Every later token is a window token. Window token ``n`` (counted
+from 0 after the sinks) is stored in bank ``n mod 4`` at local index
+``(n div 4) mod 128``, so the window holds the latest 512 window tokens.
+
+Result frames
+-------------
+
+A result frame is 32 beats. Beat ``b`` carries four consecutive output
+elements of every head: value ``4*h+j`` of the beat (``j`` = 0 to 3) is
+element ``4*b+j`` of head ``h``. This is the order in which the four tiles
+drain their accumulators in parallel, so no reorder storage is needed. A
+router that wants head-major order must reorder.
+
+``res_valid`` can stay low between beats, and ``res_ready`` can stall the
+port at any beat. The result of step ``n`` is always delivered before the
+result of step ``n+1``.
+
+Steps and pairing
+-----------------
+
+A decode step needs one complete query frame and one decode append frame.
+They pair in arrival order, and either can arrive first. The step first
+stores its token, then runs the score pass and the value pass, and then
+drains its result. A prefill append stores its token and runs no step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - Outcome
+   * - Query complete, no decode append yet
+     - The query is held (``q_ready`` low). Prefill appends are still
+       accepted and stored. The step starts once a decode append is stored.
+   * - Decode append stored, no query yet
+     - The append port stops (``kv_ready`` low) until a query completes.
+       The stored token is already part of the window.
+   * - Append offered during a step
+     - It waits at the port (``kv_ready`` low). Bank writes happen only
+       between steps, so reads never meet a write.
+   * - Next query offered during a step
+     - It is accepted once the score pass of the running step has ended,
+       and is held for the next step.
+   * - Result port stalled
+     - The value pass of the next step waits until the previous result has
+       left the tiles. Earlier phases of the next step go ahead.
+   * - Register write during a step
+     - ``SCALE`` is latched when a step's score pass starts, so a write
+       takes effect at the next step.
+   * - ``CLEAR`` written
+     - Applied once no step is running and no decode append is waiting for
+       its query, before the next append frame is accepted. Every append
+       accepted after the register acknowledge is stored after the clear.
+       A held query is kept, and ``STEPS`` and ``DROPS`` keep counting.
+   * - ``FLUSH`` written
+     - Applied at once: a held query or a partial query frame is
+       discarded, and a stored decode append that waits for its query is
+       kept as a prefill token. A discarded query does not count in
+       ``DROPS``. Has no effect on a running step.
+   * - Append frame dropped while the window is full
+     - That slot is marked empty and reads as no token until an append
+       fills it. Every other token is unchanged.
+
+After a core reset, or when ``DROPS`` has changed, software should write
+``FLUSH`` before it sends the next frame, so that a source that was not
+reset cannot leave an unpaired frame behind.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are each synchronized in every domain that
+they reach, on both edges, so that no flop or port sees a reset edge that
+is not aligned to its clock. A port takes no transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - Two to three ``clk`` cycles after it falls, ``q_ready``,
+       ``kv_ready`` and ``res_valid`` go low and every core register
+       returns to its reset value. The window, sinks and counts are
+       emptied (as a clear), and a step in progress is abandoned with no
+       result. A register access that overlaps the reset ends with
+       ``reg_err`` set. Once the reset is released, the ports accept
+       frames from the third ``clk`` edge on, and the first beat accepted
+       starts a new frame.
+   * - ``reg_rst_n`` alone
+     - Only the register-port flops are reset. ``reg_ack`` and ``reg_err``
+       go low. A running step, the window and the registers in the core
+       are not disturbed. An access whose acknowledge was not seen before
+       the reset may or may not have been performed.
+
+Register accesses
+-----------------
+
+An access is a four-phase handshake on ``reg_clk``. Hold ``reg_we``,
+``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` until
+``reg_ack`` rises, then lower ``reg_req``; ``reg_ack`` falls after that.
+``reg_rdata`` and ``reg_err`` are valid while ``reg_ack`` is high. An
+access takes about ten ``reg_clk`` cycles.
+
+When the core is in reset at any time during an access, the access ends
+with ``reg_ack`` and ``reg_err`` high: a read returns zero and a write is
+not performed. After a core reset, the core takes a new request only once
+it has seen ``reg_req`` low, so a dropped access is never performed late.
+
+Registers
+---------
+
+Word addresses. Unlisted addresses read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4154544E
+     - Block identifier
+   * - 0x01
+     - ``PARAM``
+     - RO
+     - see fields
+     - [7:0] ``LANES``, [15:8] banks (4), [31:16] window tokens (512)
+   * - 0x02
+     - ``CONTROL``
+     - WO
+     - 0
+     - [0] ``CLEAR``, [1] ``FLUSH``. Writing 1 issues the command, and
+       with both bits set ``FLUSH`` acts first. Reads return 0
+   * - 0x03
+     - ``SCALE``
+     - RW
+     - 0x3B0293EE
+     - FP32 logit scale; bit 31 is read-only 0
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] step running, [1] clear pending, [2] query held, [3] decode
+       append waiting, [4] result draining, [5] empty slot marked
+   * - 0x05
+     - ``FILL``
+     - RO
+     - 0
+     - [9:0] window tokens that hold data (0 to 512, a slot marked empty is not counted), [20:16] sink tokens (0 to 16)
+   * - 0x06
+     - ``STEPS``
+     - RO
+     - 0
+     - Completed decode steps, wrapping at 2^32
+   * - 0x07
+     - ``DROPS``
+     - RO
+     - 0
+     - [15:0] dropped query frames, [31:16] dropped append frames; each
+       saturates at 0xFFFF
+
+Bank tile ports
+---------------
+
+``bank_tile`` is hardened once and placed four times. Every port is
+registered inside the tile, and every top-side driver or receiver is a
+register in the top. Widths are for ``LANES`` = 16; no width depends on
+``LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Stage
+   * - Clock, reset, scan
+     - ``clk``, ``rst_n`` (synchronous, from the top's reset register),
+       ``scan_en``, ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     -
+   * - Bank address
+     - ``addr_valid``, ``addr_kv``, ``addr_index[6:0]``, ``addr_word[2:0]``
+     - 0 to 1
+   * - Slot control
+     - ``slot_valid``, ``slot_pass``, ``slot_source[2:0]``,
+       ``slot_index[6:0]``, ``slot_word[2:0]``, ``slot_token_valid``,
+       ``slot_pass_last``
+     - 0 to 1
+   * - Bank data out
+     - ``bank_data[127:0]``, ``bank_exp[3:0]``
+     - 4 out
+   * - Crossbar data in
+     - ``xin_valid``, ``xin_data[127:0]``, ``xin_exp[3:0]``,
+       ``xin_source[2:0]``, ``xin_index[6:0]``, ``xin_word[2:0]``,
+       ``xin_token_valid``
+     - 6 to 7
+   * - Write bus
+     - ``wr_valid``, ``wr_kv``, ``wr_beat[1:0]``, ``wr_index[6:0]``,
+       ``wr_data[255:0]``, ``wr_exp[3:0]``
+     -
+   * - Query bus
+     - ``qry_valid``, ``qry_word[2:0]``, ``qry_data[127:0]``,
+       ``qry_exp[7:0]``
+     -
+   * - Step control
+     - ``step_start``, ``cfg_scale[31:0]``, ``drain_start``,
+       ``drain_advance``
+     -
+   * - Status and result
+     - ``pass_done``, ``res_valid``, ``res_data[63:0]``
+     -
+
+Bank address and slot control
+  The sequencer sends one word address a word period (one cycle at 16
+  lanes, two at 8). ``addr_*`` is the same for every tile: all banks read
+  local token ``addr_index``, word ``addr_word``, of K (``addr_kv`` = 0) or
+  V. ``slot_*`` is this tile's view of the same word: which source it will
+  receive (``slot_source``, 4 for the sink store), that source's token
+  index, whether the token holds data (``slot_token_valid``), the pass
+  (``slot_pass`` = 0 for the score pass) and the last word of the pass
+  (``slot_pass_last``). Slot control reaches the tile seven cycles before
+  the data, so the value pass can look up the stored score in time.
+
+Crossbar data
+  ``xin_*`` arrives exactly seven cycles after the matching ``addr_*`` and
+  ``slot_*`` beat, with the word of the source that ``slot_source`` named,
+  and its block exponent. The lane operand register takes it one cycle
+  later, eight cycles after address issue.
+
+Write bus
+  An append beat writes two 128-bit words of token index ``wr_index`` into
+  the bank: beat ``b`` (``wr_beat``) of K (``wr_kv`` = 0) or V holds words
+  ``2*b`` and ``2*b+1``. Word ``w`` of a token sits in macro ``w mod 4`` of
+  its half (K macros 0 to 3, V macros 4 to 7) at address
+  ``2*index + (w div 4)``. ``wr_exp`` is stored as the token's K or V block
+  exponent with beat 0. Only the tile of the token's bank sees
+  ``wr_valid``.
+
+Query bus
+  One 128-bit word of INT8 codes and its word exponent (the BF16 biased
+  exponent that the intake chose) a cycle. Only the tile of the word's
+  head sees ``qry_valid``.
+
+Step control
+  ``step_start`` is a one-cycle pulse before the first address of a score
+  pass. The tile then latches ``cfg_scale`` and the head exponent of its
+  query registers for the whole step, and clears its softmax state.
+  ``pass_done`` is a one-cycle pulse when the tile has taken the last word
+  of a pass and its results are final: the maximum and sum after the score
+  pass, the accumulators after the value pass. ``drain_start`` begins the
+  result drain. Each ``drain_advance`` pulse releases one result beat, which
+  appears on ``res_valid`` and ``res_data`` a fixed number of cycles later:
+  four BF16 values, element ``4*b+j`` in bits ``16*j+15 : 16*j`` of beat
+  ``b``.
