@@ -212,7 +212,9 @@ Resets
 ``rst_n`` and ``reg_rst_n`` are each synchronized in every domain that
 they reach, on both edges, so that no flop or port sees a reset edge that
 is not aligned to its clock. A port takes no transfer while the logic
-behind it is in reset.
+behind it is in reset. Hold ``rst_n`` low for at least three ``reg_clk``
+periods (30 ns), so that the register domain sees every core reset, and
+``reg_rst_n`` low for at least three ``reg_clk`` periods.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +227,9 @@ behind it is in reset.
        returns to its reset value. The window, sinks and counts are
        emptied (as a clear), and a step in progress is abandoned with no
        result. A register access that overlaps the reset ends with
-       ``reg_err`` set. Once the reset is released, the ports accept
-       frames from the third ``clk`` edge on, and the first beat accepted
-       starts a new frame.
+       ``reg_err`` set. Once the reset is released, ``q_ready`` and
+       ``kv_ready`` rise at the third ``clk`` edge, and the first beat
+       accepted starts a new frame.
    * - ``reg_rst_n`` alone
      - Only the register-port flops are reset. ``reg_ack`` and ``reg_err``
        go low. A running step, the window and the registers in the core
@@ -393,7 +395,8 @@ Step control
   ``pass_done`` is a one-cycle pulse when the tile has taken the last word
   of a pass and its results are final: the maximum and sum after the score
   pass, the accumulators after the value pass. ``drain_start`` begins the
-  result drain. Each ``drain_advance`` pulse releases one result beat, which
-  appears on ``res_valid`` and ``res_data`` a fixed number of cycles later:
+  result drain and follows the value pass's ``pass_done``. Each
+  ``drain_advance`` pulse releases one result beat, which appears on
+  ``res_valid`` and ``res_data`` at the tile pins 8 cycles later:
   four BF16 values, element ``4*b+j`` in bits ``16*j+15 : 16*j`` of beat
   ``b``.

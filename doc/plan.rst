@@ -147,9 +147,11 @@ Numeric formats
 Integer shifts below are arithmetic. ``rnd(x, s)`` is ``(x + 2**(s-1)) >> s``
 for ``s`` > 0 and ``x`` for ``s`` = 0, which rounds halves towards plus
 infinity. ``sat(x, n)`` clamps ``x`` to the signed ``n``-bit range. FP32
-values never become subnormal: a result below the smallest normal number
-is zero, and a result above the largest finite number is the largest
-finite number. FP32 rounding is to nearest, ties to even.
+rounding is to nearest, ties to even. A result is first rounded to 24
+significant bits. If it is then below the smallest normal number it is a
+zero with the result's sign, and above the largest finite number it is the
+largest finite number with that sign, so no value is ever subnormal.
+Logits are compared as values, so +0 equals -0.
 
 Query intake
   Each query beat is one word of sixteen BF16 values, converted on
@@ -208,7 +210,8 @@ Online softmax (score pass)
   value ``mq``, and the running sum ``L`` in FP32. ``L`` is kept in units
   of 1/255. For each slot whose token holds data, in slot order:
 
-  * First token of the step: ``m = x``, ``mq = xq``, ``L = 255``.
+  * First token with data in the step: ``m = x``, ``mq = xq``,
+    ``L = 255``.
   * ``x > m``: ``d = xq - mq``. ``L = L * R(d) + 255``, with both the
     product and the sum rounded to FP32, then ``m = x`` and ``mq = xq``.
     ``R(d)`` is the FP32 constant ``round(2**(-(d mod 16)/16))`` scaled by
@@ -296,8 +299,9 @@ Output
     computes ``r17`` once per step, after the score pass.
   * ``prod = a16 * r17``. The result is ``prod * 2**(la + 88 - eL)``,
     rounded to an 8-bit significand, ties to even, with the sign of
-    ``acc``. A result below the smallest normal BF16 number is a signed
-    zero; above the largest finite BF16 number it is that number.
+    ``acc``. If the rounded result is below the smallest normal BF16
+    number it is a zero with the sign of ``acc``, and above the largest
+    finite BF16 number it is that number with the sign of ``acc``.
 
   The factor ``2**-8`` returns the output to the units of V
   (``code * 2**(e - 8)``). The truncations of ``a16`` and ``r17`` each

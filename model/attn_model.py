@@ -6,7 +6,7 @@ from fractions import Fraction
 from operator import mul
 
 # Geometry
-LANES = 16
+LANES = 8
 BANKS = 4
 SOURCES = 5
 SINK_SOURCE = 4

@@ -748,7 +748,7 @@ def case_registers():
                         "large scale, a zero scale (equal weights), a scale whose raised "
                         "exponent saturates, and a query with an infinite value.")
     rng = writer.rng
-    resets = {model.REG_ID: model.BLOCK_ID, model.REG_PARAM: 0x02000410, model.REG_CONTROL: 0,
+    resets = {model.REG_ID: model.BLOCK_ID, model.REG_PARAM: model.PARAM_VALUE, model.REG_CONTROL: 0,
               model.REG_SCALE: model.SCALE_RESET, model.REG_STATUS: 0, model.REG_FILL: 0,
               model.REG_STEPS: 0, model.REG_DROPS: 0, 0x08: 0, 0x20: 0, 0x3F: 0}
     for address, value in resets.items():

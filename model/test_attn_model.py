@@ -486,7 +486,7 @@ def test_dropped_append_with_full_window_marks_slot_empty():
 def test_register_map():
     engine = model.Engine()
     assert engine.reg_read(model.REG_ID) == 0x4154544E
-    assert engine.reg_read(model.REG_PARAM) == 0x02000410
+    assert engine.reg_read(model.REG_PARAM) == (model.LANES | 4 << 8 | 512 << 16)
     assert engine.reg_read(model.REG_SCALE) == 0x3B0293EE
     engine.reg_write(model.REG_SCALE, 0xBF000000)
     assert engine.reg_read(model.REG_SCALE) == 0x3F000000

@@ -2,8 +2,8 @@
 
 package attn_pkg;
 
-  // Lanes per tile: 16 planned, 8 legal
-  parameter int LANES = 16;
+  // Lanes per tile, 8 or 16
+  parameter int LANES = 8;
 
   // Word period in cycles: one 128-bit word of sixteen INT8 values
   localparam int WORD_CYCLES = 16 / LANES;

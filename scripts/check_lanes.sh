@@ -4,6 +4,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+models="rtl/sim/fakeram_256x128.v rtl/sim/fakeram_256x64.v rtl/sim/fakeregfile_128x64.v rtl/sim/ICGx1_ASAP7_75t_L.v"
 work=build/lanes
 mkdir -p "$work"
 
@@ -12,8 +13,8 @@ elaborate() {
   local lanes=$1
   sed "s/parameter int LANES = [0-9]*;/parameter int LANES = ${lanes};/" rtl/attn_pkg.sv > "$work/attn_pkg_${lanes}.sv"
   local others
-  others=$(for f in $files; do [ "$f" = rtl/attn_pkg.sv ] || echo "$f"; done)
-  yosys -p "read_slang $work/attn_pkg_${lanes}.sv $others --top attn_engine; hierarchy -top attn_engine" \
+  others=$(for f in $files; do [ "$f" = rtl/attn_pkg.sv ] || printf '%s ' "$f"; done)
+  yosys -p "read_slang $work/attn_pkg_${lanes}.sv $others $models --top attn_engine; hierarchy -top attn_engine" \
     > "$work/lanes_${lanes}.log" 2>&1
 }
 

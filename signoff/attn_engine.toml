@@ -1,0 +1,29 @@
+# Attention engine top level
+include = "signoff/attn_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/attn_engine/1_synth.v"
+odb = "build/attn_engine/6_final.odb"
+gds = "build/attn_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_engine.shift.sdc"]
+
+# Kit memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The shipped register-file model has other ports than its views
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.v"]

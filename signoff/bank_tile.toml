@@ -1,0 +1,26 @@
+# Bank tile partition
+include = "signoff/bank_tile.limits.toml"
+design = "designs/bank_tile.json"
+patience = 2
+
+[files]
+synth = "build/bank_tile/1_synth.v"
+odb = "build/bank_tile/6_final.odb"
+gds = "build/bank_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bank_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bank_tile.shift.sdc"]
+
+# Kit memory
+[[macro]]
+name = "fakeram_256x128"
+
+# The shipped register-file model has other ports than its views
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.v"]
