@@ -5,9 +5,13 @@ PYTHON  ?= python3
 THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all ci cases model-test bench bench-tile early lint lanes latency faults signoff clean
+.PHONY: all ci cases model-test bench bench-tile lanes latency latency-fault clean
 
 all: ci
+
+# Checks of every landing
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
 
 # Reference model and vectors
 cases:
@@ -29,7 +33,10 @@ bench-tile:
 
 # Bank access latency on all 20 source-tile pairs
 latency:
-	$(MAKE) -C tests/bank_latency
+	$(MAKE) -C tests/bank_latency run
+
+latency-fault:
+	$(MAKE) -C tests/bank_latency fault
 
 include flow/flow.mk
 

@@ -27,3 +27,10 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.v"]
+
+# Scan chains are stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; mission mode holds scan_en and scan_mode low"

@@ -24,3 +24,14 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.v"]
+
+# The sink store's memory, which the top-level bench around the tile needs
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan chains are stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; mission mode holds scan_en and scan_mode low"

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Continuous-integration checks
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+threads=${THREADS:-4}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# Run one named step and record its outcome
+step() {
+  local name=$1
+  shift
+  local log="$log_dir/$name.log"
+  local start=$SECONDS
+  echo "ci: $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
+
+
+# Reference model and its cases
+step model-tests python3 -m pytest -q model
+step cases-current bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
+
+# Elaboration at every lane count
+step lanes bash scripts/check_lanes.sh
+
+# Unit benches
+step unit-tile-datapath make -C tests/unit/tile_datapath all
+step unit-tile-compute bash tests/unit/tile_compute/run.sh
+step unit-top make -C tests/unit/top all
+
+# Bench, coverage and mutants through the sign-off tool
+step signoff-attn-engine signoff run signoff/attn_engine.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci.attn_engine -j "$threads"
+step signoff-bank-tile signoff run signoff/bank_tile.toml --only lock,design,bench \
+  --out build/signoff/ci.bank_tile -j "$threads"
+
+# Bank access latency, and its failure on a shortened path
+step bank-latency make -C tests/bank_latency run
+step bank-latency-fault make -C tests/bank_latency fault
+
+# Tile flow through global placement, and its floorplan targets
+step tile-place make tile-place THREADS="$threads"
+step tile-floorplan-check make tile-floorplan-check
+step tile-floorplan-check-fails make tile-floorplan-check-bad
+
+# Constraints of each level before routing
+step early-bank-tile signoff run signoff/bank_tile.toml --early build/bank_tile/3_3_place_gp.odb \
+  --out build/signoff/ci.bank_tile.early -j "$threads"
+step early-attn-engine signoff run signoff/attn_engine.toml --early build/attn_engine/1_synth.v \
+  --out build/signoff/ci.attn_engine.early -j "$threads"
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
