@@ -5,7 +5,9 @@ import pathlib
 import random
 import sys
 import textwrap
+import unittest.mock
 from fractions import Fraction
+from operator import mul
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
@@ -372,13 +374,69 @@ def gap_query(rng, base_scale, word, target, common, special):
     return best
 
 
+# Far distances
+
+FAR_SCALE = 0x3D800000
+FAR_MAXIMUM = 16384
+FAR_FIRST_GAP = 4096
+FAR_GAPS = (8, 16, 32, 64, 128, 256, 512, 1024, 2048, 4096, 8192, 16384, 32768, 255)
+FAR_HEAD_EXPONENTS = (132, 127, 132, 132)
+FAR_BITS = range(8, model.LOGIT_BITS)
+
+
+def far_query(rng, exponent):
+    # Give word 7 the head exponent and codes 64 to 79, the other words far less
+    values = random_query(rng, 2.0 ** (exponent - 135), 7 * model.WORD_ELEMENTS)
+    for element in range(model.WORD_ELEMENTS):
+        mantissa = 2 * element - 1 if element else 0
+        values.append(bf16_from_float((1 + mantissa / 128) * 2.0 ** (exponent - 127)))
+    return values
+
+
+def solve_key_word(codes, target):
+    # Spread the target evenly, then trim the rest with the largest codes first
+    key = [int(target / sum(codes))] * len(codes)
+    rest = target - sum(map(mul, codes, key))
+    for index in reversed(range(len(codes))):
+        step = int(rest / codes[index])
+        key[index] += step
+        rest -= step * codes[index]
+
+    # Codes 0 and 1 differ by one, which takes the last remainder
+    key[1] += rest
+    key[0] -= rest
+    assert sum(map(mul, codes, key)) == target and all(-128 <= k <= 127 for k in key)
+    return key
+
+
+def blind_outputs(query, scale, tokens, function, bit):
+    # Recompute a head with one bit missing from the far test of one table
+    original = getattr(model, function)
+
+    def blind(distance):
+        return original(distance & ~(1 << bit))
+
+    with unittest.mock.patch.object(model, function, blind):
+        return model.head_result(query, scale, tokens).outputs
+
+
+def stale_exponent_outputs(head, tokens, scale, exponent):
+    # Latch another head exponent for the logit scale, keep the scores
+    scale_eff = model.effective_scale(scale, exponent)
+    _, maximum_quantized, total = model.score_pass(head.scores, scale_eff)
+    accumulators = model.value_pass(head.scores, tokens, scale_eff, maximum_quantized)
+    return [model.output_bf16(a, total) for a in accumulators]
+
+
 def case_flat():
     writer = CaseWriter("flat", 303, "Flat and single-token weights",
                         "Every window and sink token shares one K vector, so every score of "
                         "a step is equal. The case checks that small weights survive: one "
                         "valid token gives its own V, equal scores over the full window give "
                         "the mean of V, and one dominant score among 527 equal ones gives a "
-                        "blend that depends on every small weight.")
+                        "blend that depends on every small weight. A last step after a clear "
+                        "puts sink tokens at exact distances below the maximum on both sides "
+                        "of the point where weights drop to zero.")
     rng = writer.rng
     common_key = random_codes(rng, 40, 96) + [0] * 32
 
@@ -434,6 +492,78 @@ def case_flat():
         assert values == [v * 2.0 ** (second.value_exponent - 8) for v in second.value]
     writer.note("Decode token whose score is more than 16 binary orders above the rest. "
                 "Every other weight code is zero and every head returns its V exactly.")
+
+    # Sixteen sinks with scores at fixed distances below the maximum
+    writer.write(model.REG_CONTROL, model.CONTROL_CLEAR)
+    writer.write(model.REG_SCALE, FAR_SCALE)
+    heads = [far_query(rng, exponent) for exponent in FAR_HEAD_EXPONENTS]
+    queries = model.query_from_beats(model.query_frame_data(heads))
+    word_codes = queries[0].words[7]
+    assert list(word_codes) == list(range(64, 80))
+    for query, exponent in zip(queries, FAR_HEAD_EXPONENTS):
+        assert query.words[7] == word_codes and query.exponents[7] == exponent
+        assert max(query.exponents[:7]) <= exponent - 4
+    scores = [FAR_MAXIMUM - FAR_FIRST_GAP, FAR_MAXIMUM] + [FAR_MAXIMUM - gap for gap in FAR_GAPS]
+    tokens = [model.make_token([0] * 112 + solve_key_word(word_codes, score), 8, random_codes(rng, 50),
+                               rng.choice((5, 6, 7)))
+              for score in scores]
+
+    # Store the decode append first, so the query arrives last. The STATUS read holds the
+    # query back until the append is stored, because the bench drives both ports at once.
+    writer.prefill(tokens[:-1])
+    writer.append(tokens[-1], False)
+    writer.read(model.REG_STATUS, model.STATUS_DECODE_WAITING)
+    writer.query(heads)
+    record = writer.engine.records[-1]
+    writer.read(model.REG_FILL, 0x00100000)
+    writer.read(model.REG_STEPS, 5)
+
+    # Check the distances that each head sees
+    tiles = [[writer.engine.slot_token(s, i) for s, i in model.PASS_ORDERS[tile]] for tile in range(model.HEADS)]
+    distances = []
+    for head in record.heads:
+        assert [score for score in head.scores if score is not None] == scores
+        quantized = [model.quantized_logit(model.logit(score, head.scale_eff)) for score in scores]
+        assert max(map(abs, quantized)) < (1 << (model.LOGIT_BITS - 1)) - 1
+        distances.append({head.maximum_quantized - value for value in quantized})
+    assert {1 << bit for bit in FAR_BITS} <= distances[0] == distances[2] == distances[3]
+    assert {255, 256, 1 << 15} <= distances[1]
+    for tile in (0, 2, 3):
+        values = [float(model.bf16_to_fraction(bits)) for bits in record.heads[tile].outputs]
+        assert values == [v * 2.0 ** (tokens[1].value_exponent - 8) for v in tokens[1].value]
+
+    # Recompute each head with one bit of the far test missing
+    functions = ("rescale_factor", "sum_weight", "weight_code")
+    caught = {}
+    for function in functions:
+        for bit in FAR_BITS:
+            caught[function, bit] = [tile for tile in range(model.HEADS)
+                                     if blind_outputs(record.queries[tile], record.scale, tiles[tile], function, bit)
+                                     != record.heads[tile].outputs]
+    for bit in FAR_BITS:
+        assert {0, 2, 3} <= set(caught["sum_weight", bit]) and {0, 2, 3} <= set(caught["weight_code", bit])
+        assert (1 in caught["weight_code", bit]) == (bit <= 15)
+    assert caught["rescale_factor", 17] == [0, 2, 3]
+
+    # Recompute each head with the exponent of words 0 to 6 only
+    stale = [sum(a != b for a, b in zip(stale_exponent_outputs(head, tiles[tile], record.scale,
+                                                                max(query.exponents[:7])), head.outputs))
+             for tile, (query, head) in enumerate(zip(record.queries, record.heads))]
+    assert min(stale) > 100
+
+    writer.note(f"``CLEAR`` and ``SCALE`` = 2**-4, then 15 prefill sinks and a decode append, which "
+                f"waits for its query. With K only in word 7, the 16 scores are {scores[0]}, "
+                f"{scores[1]} and {scores[1]} less {', '.join(map(str, FAR_GAPS[:-1]))} and "
+                f"{FAR_GAPS[-1]}. The query's word 7 holds each head's exponent, so the logit scale "
+                f"is 2 in heads 0, 2 and 3 and 1/16 in head 1. Heads 0, 2 and 3 rise by 2**17 "
+                f"sixteenths at sink 1 (a logit gap of 8192), then see tokens exactly 2**8 to 2**20 "
+                f"sixteenths below the maximum and return V of sink 1. Head 1 sees 255 and 2**8 to "
+                f"2**15. A far test that ignored any one of distance bits 8 to 20 would change the "
+                f"results of heads 0, 2 and 3 through both the weight codes and the running sum, "
+                f"and bit 17 also through the rescale. The query arrives last, and in every head "
+                f"its last word raises the exponent by four or more. A step that latched the "
+                f"exponent of words 0 to 6 would change {', '.join(map(str, stale))} outputs of "
+                f"heads 0 to 3.")
     return writer.finish()
 
 
