@@ -1,11 +1,4 @@
-"""Floorplan check of a placed level.
-
-Run in OpenROAD's Python:
-
-    openroad -python -exit scripts/check_floorplan.py --level bank_tile build/bank_tile/3_3_detail_place.odb
-
---inject moves a macro or a pin in the loaded database first, so that you can see the check fail.
-"""
+"""Floorplan check of a placed level."""
 
 import argparse
 import re
@@ -31,6 +24,7 @@ TILE_PLACES = {
 # Targets
 UTILIZATION_TARGET = 53.0
 UTILIZATION_LIMIT = 60.0
+UTILIZATION_FROZEN = 53.5
 MAX_CHANNEL = 12.0
 PAIR_CHANNEL = (7.0, 9.0)
 KEEP_OUT = 1.0
@@ -157,29 +151,36 @@ def gaps(boxes, skip):
     return found
 
 
-def check_common(block, level, check, macros):
+def check_common(block, level, check, macros, frozen, legalized):
     """Utilization, placement status, keep-outs, channels and layers."""
     figure = utilization(block)
     if level == "bank_tile":
         print(f"info  utilization {figure:.1f}% (target {UTILIZATION_TARGET:.0f}% at RTL freeze)")
-        check.expect(figure <= UTILIZATION_LIMIT, f"utilization {figure:.1f}% at most {UTILIZATION_LIMIT:.0f}% before freeze")
+        if frozen:
+            check.expect(figure <= UTILIZATION_FROZEN, f"utilization {figure:.1f}% at most {UTILIZATION_TARGET:.0f}% at RTL freeze")
+        else:
+            check.expect(figure <= UTILIZATION_LIMIT, f"utilization {figure:.1f}% at most {UTILIZATION_LIMIT:.0f}% before freeze")
     else:
         print(f"info  utilization {figure:.1f}% with the tiles, {top_cell_density(block):.1f}% of the area beside the macros and channels")
 
     unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
     check.expect(not unplaced, f"every instance placed ({len(unplaced)} unplaced)")
 
-    # Keep-outs around the macros
+    # Keep-outs around the macros: no row within them, and once legalized, no cell
     boxes = [(inst.getName(), box_um(block, inst.getBBox())) for inst in macros]
-    intruders = []
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        x1, y1, x2, y2 = box_um(block, inst.getBBox())
-        for name, (mx1, my1, mx2, my2) in boxes:
-            if x2 > mx1 - KEEP_OUT and x1 < mx2 + KEEP_OUT and y2 > my1 - KEEP_OUT and y1 < my2 + KEEP_OUT:
-                intruders.append((inst.getName(), name))
-    check.expect(not intruders, f"no cell within {KEEP_OUT} um of a macro ({len(intruders)} found{': ' + str(intruders[:3]) if intruders else ''})")
+    near = lambda x1, y1, x2, y2, m: x2 > m[0] - KEEP_OUT + 0.01 and x1 < m[2] + KEEP_OUT - 0.01 and y2 > m[1] - KEEP_OUT + 0.01 and y1 < m[3] + KEEP_OUT - 0.01
+    rows = [row.getName() for row in block.getRows() if any(near(*box_um(block, row.getBBox()), box) for _, box in boxes)]
+    check.expect(not rows, f"no row within {KEEP_OUT} um of a macro ({len(rows)} found)")
+    if legalized:
+        intruders = []
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() or not inst.isPlaced():
+                continue
+            cell = box_um(block, inst.getBBox())
+            intruders += [(inst.getName(), name) for name, box in boxes if near(*cell, box)]
+        check.expect(not intruders, f"no cell within {KEEP_OUT} um of a macro ({len(intruders)} found{': ' + str(intruders[:3]) if intruders else ''})")
+    else:
+        print("info  cells not checked against the keep-outs before legalization")
 
     # Channel widths
     in_spine = lambda region: level == "attn_engine" and region[0] >= SPINE[0] - 0.01 and region[2] <= SPINE[1] + 0.01
@@ -308,10 +309,15 @@ def inject(block, fault):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(
+        description=__doc__,
+        epilog="Run it in OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py --level bank_tile DATABASE",
+    )
     parser.add_argument("database")
     parser.add_argument("--level", choices=["bank_tile", "attn_engine"], required=True)
     parser.add_argument("--inject", choices=["moved-macro", "moved-pin"], help="deliberate fault, to see the check fail")
+    parser.add_argument("--frozen", action="store_true", help="hold the tile to the utilization target of RTL freeze")
+    parser.add_argument("--global", dest="global_placement", action="store_true", help="a global placement, not yet legalized")
     options = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -323,7 +329,7 @@ def main():
 
     check = Check()
     macros = check_tile(block, check) if options.level == "bank_tile" else check_top(block, check)
-    check_common(block, options.level, check, macros)
+    check_common(block, options.level, check, macros, options.frozen, not options.global_placement)
 
     print(f"floorplan check: {'FAIL' if check.failures else 'PASS'} ({check.failures} failed)")
     sys.exit(1 if check.failures else 0)

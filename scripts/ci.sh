@@ -29,6 +29,13 @@ step() {
 }
 
 
+# Start the tile flow through placement, beside the simulations
+flow_log="$log_dir/tile-flow.log"
+echo "ci: tile-flow: started in the background, log $flow_log"
+flow_start=$SECONDS
+make bank_tile bank_tile-abstract attn_engine-synth THREADS="$threads" > "$flow_log" 2>&1 &
+flow_pid=$!
+
 # Reference model and its cases
 step model-tests python3 -m pytest -q model
 step cases-current bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
@@ -51,13 +58,27 @@ step signoff-bank-tile signoff run signoff/bank_tile.toml --only lock,design,ben
 step bank-latency make -C tests/bank_latency run
 step bank-latency-fault make -C tests/bank_latency fault
 
-# Tile flow through global placement, and its floorplan targets
-step tile-place make tile-place THREADS="$threads"
-step tile-floorplan-check make tile-floorplan-check
-step tile-floorplan-check-fails make tile-floorplan-check-bad
+# Reset values in four-state simulation
+step reset-x make -C tests/reset_x run
+step reset-x-fault make -C tests/reset_x fault
+
+# Collect the tile flow
+if wait "$flow_pid"; then
+  passed=$((passed + 1))
+  echo "ci: tile-flow: PASS ($((SECONDS - flow_start)) s)"
+else
+  failed=$((failed + 1))
+  failures+=("tile-flow")
+  echo "ci: tile-flow: FAIL, last lines of $flow_log:"
+  tail -n 15 "$flow_log" | sed 's/^/    /'
+fi
+
+# Floorplan targets of the placed tile, and the check's failure on a moved macro
+step tile-floorplan-check openroad -python -exit scripts/check_floorplan.py --level bank_tile build/bank_tile/3_4_detail_place.odb
+step tile-floorplan-check-fault make floorplan-check-fault
 
 # Constraints of each level before routing
-step early-bank-tile signoff run signoff/bank_tile.toml --early build/bank_tile/3_3_place_gp.odb \
+step early-bank-tile signoff run signoff/bank_tile.toml --early build/bank_tile/3_4_detail_place.odb \
   --out build/signoff/ci.bank_tile.early -j "$threads"
 step early-attn-engine signoff run signoff/attn_engine.toml --early build/attn_engine/1_synth.v \
   --out build/signoff/ci.attn_engine.early -j "$threads"

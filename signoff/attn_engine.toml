@@ -34,3 +34,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; mission mode holds scan_en and scan_mode low"
+
+# The hardened bank tile, placed four times
+[[macro]]
+name = "bank_tile"
+lef = "build/bank_tile/abstract/bank_tile.lef"
+gds = "build/bank_tile/6_final.gds"
+lib = { slow = "build/bank_tile/abstract/bank_tile_SS.lib", typical = "build/bank_tile/abstract/bank_tile_TT.lib", fast = "build/bank_tile/abstract/bank_tile_FF.lib" }

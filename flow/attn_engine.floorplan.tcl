@@ -1,0 +1,95 @@
+# Attention engine floorplan
+
+source flow/load.tcl
+
+# Outline
+set width 444.0
+set height 338.0
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $kit_site
+source $kit_dir/openRoad/make_tracks.tcl
+
+# Signals route up to M7, the only layer of the top over a tile
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Find the tiles and the sink macros by master
+set tiles [instances_of bank_tile]
+set sinks [instances_of fakeram_256x64]
+if {[llength $tiles] != 4 || [llength $sinks] != 2} {
+  error "expected 4 bank_tile and 2 fakeram_256x64, found [llength $tiles] and [llength $sinks]"
+}
+
+# Place the tiles around the spine
+# The mirrors turn every tile's east-edge pins towards the spine and bring each crossbar group, in the tile's southern third at R0, next to the centre.
+set places {
+  u_tile0 {0 160 R0}
+  u_tile1 {244 160 MY}
+  u_tile2 {0 0 MX}
+  u_tile3 {244 0 R180}
+}
+
+# Shift each tile by less than a track so that its M4 pins sit on the top's M4 tracks
+# The eastern tiles end on the die edge, beyond the last whole site of the rows, so odb places them and not place_macro.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin track_count track_step
+foreach tile $tiles {
+  set name [$tile getName]
+  if {![dict exists $places $name]} {
+    error "no place for tile $name"
+  }
+  lassign [dict get $places $name] x y orientation
+  $tile setOrient $orientation
+  $tile setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  set pin [[$tile findITerm addr_valid] getBBox]
+  set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set offset [expr {($centre - $track_origin) % $track_step}]
+  set shift [expr {$offset > $track_step / 2 ? $track_step - $offset : -$offset}]
+  $tile setLocation [ord::microns_to_dbu $x] [expr {[ord::microns_to_dbu $y] + $shift}]
+  $tile setPlacementStatus FIRM
+  puts "placed $name at ($x, [ord::dbu_to_microns [expr {[ord::microns_to_dbu $y] + $shift}]]) $orientation"
+}
+
+# Stack the sink macros at the spine's south end against its east side, pins facing west
+# This leaves 27.28 um of the 44 um spine open beside them for the crossbar's nets.
+set sink_width 16.72
+set sink_height 42.0
+set sink_x [expr {244.0 - $sink_width}]
+set y 0.0
+foreach sink $sinks {
+  place_macro -macro_name [$sink getName] -location [list $sink_x $y] -orientation R0
+  set y [expr {$y + $sink_height}]
+}
+
+# Keep the plain channels between the tiles free of the top's cells
+# A row that crosses a channel keeps only its part in the spine, and a blockage holds the channel as well.
+set channel_bottom [ord::microns_to_dbu 148.0]
+set channel_top [ord::microns_to_dbu 160.0]
+set spine_west [ord::microns_to_dbu 200.0]
+set spine_east [ord::microns_to_dbu 244.0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $channel_bottom || [$box yMin] >= $channel_top} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set first [expr {($spine_west + $site_width - 1) / $site_width}]
+  set last [expr {$spine_east / $site_width}]
+  odb::dbRow_create $block "[$row getName]_spine" $site [expr {$first * $site_width}] [$box yMin] \
+    [$row getOrient] HORIZONTAL [expr {$last - $first}] $site_width
+  odb::dbRow_destroy $row
+}
+create_blockage -region {0 148 200 160}
+create_blockage -region {244 148 444 160}
+
+# Drop the rows on the south edge, whose ground rail would lie half outside the die
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Cut rows around the macros and add taps
+tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell -halo_width_x 1.08 -halo_width_y 1.08
+
+# Report the floorplan
+report_design_area
+write_db $::env(OUTPUT)

@@ -1,0 +1,57 @@
+# Clock tree, routing, fill and GDS of both levels
+
+# Two-corner session of the stages after placement
+BACKEND_COMMON := flow/corners.tcl
+
+# Hold margin at FF, in ps, for the flat timing of both levels
+HOLD_MARGIN := 10
+
+# Routing layers of each level
+bank_tile_TOP_LAYER := M6
+attn_engine_TOP_LAYER := M7
+
+# Cell layouts merged into the GDS
+KIT_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+define backend_rules
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
+
+# Clock tree, then setup and hold repair at SS and FF
+$$(eval $$(call openroad_stage,$(1),4_1_cts,3_4_detail_place.odb,flow/cts.tcl,$(BACKEND_COMMON),MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
+$(1)-cts: $(1)-4_1_cts
+
+# Global routing, with repair on its parasitics
+$$(eval $$(call openroad_stage,$(1),5_1_global_route,4_1_cts.odb,flow/global_route.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
+
+# Detailed routing
+$$(eval $$(call openroad_stage,$(1),5_2_detail_route,5_1_global_route.odb,flow/detail_route.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER)))
+$(1)-route: $(1)-5_2_detail_route
+
+# Fill, supply connections, final database and DEF
+$$(eval $$(call openroad_stage,$(1),6_final,5_2_detail_route.odb,flow/finish.tcl,$(BACKEND_COMMON),,timing))
+$(FLOW_BUILD)/$(1)/6_final.def: $(FLOW_BUILD)/$(1)/6_final.odb
+$(1)-final: $(1)-6_final
+
+# GDS from the final DEF and the kit's cell layouts
+$(FLOW_BUILD)/$(1)/stamps/6_gds: $(FLOW_BUILD)/$(1)/6_final.def $$($(1)_BLOCK_GDS) FORCE
+	@$(STAMP) $$@ '$$($(1)_HARD_BLOCKS)' $(FLOW_BUILD)/$(1)/6_final.def flow/stream_gds.py flow/kit.tcl $(KIT_GDS) $$($(1)_BLOCK_GDS)
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/stamps/6_gds
+	@$(RUN) $(FLOW_BUILD)/$(1)/logs/6_gds.log $(PYTHON_KLAYOUT) flow/stream_gds.py --design $(1) \
+	  --def $(FLOW_BUILD)/$(1)/6_final.def --output $$@ --gds $(KIT_GDS) $$($(1)_BLOCK_GDS) \
+	  --lef $$($(1)_BLOCK_LEF)
+$(1)-gds: $(FLOW_BUILD)/$(1)/6_final.gds
+
+# Picture of the routed level
+runs/img/$(1)_routed.png: $(FLOW_BUILD)/$(1)/6_final.odb flow/save_image.tcl
+	@mkdir -p $$(dir $$@)
+	env QT_QPA_PLATFORM=offscreen INPUT=$$< IMAGE=$$@ WIDTH=$$(if $$(filter bank_tile,$(1)),700,800) \
+	  $(OPENROAD) -no_splash -gui flow/save_image.tcl > $(FLOW_BUILD)/$(1)/logs/image_routed.log 2>&1
+endef
+
+# The top merges the routed tile's layout and reads its abstract
+attn_engine_BLOCK_GDS := $(FLOW_BUILD)/bank_tile/6_final.gds
+attn_engine_BLOCK_LEF := $(FLOW_BUILD)/bank_tile/abstract/bank_tile.lef
+
+$(eval $(call backend_rules,bank_tile))
+$(eval $(call backend_rules,attn_engine))

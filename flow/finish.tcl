@@ -1,0 +1,25 @@
+# Fill, supply connections and the final database
+
+set ::clock_tree_built 1
+source flow/corners.tcl
+report_design_area
+
+# Fill every free site with plain fillers
+# Decap cells are left out, because added after routing they can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+# Join the supply pins of every cell, fillers included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Write the database and the DEF before any extraction, which drops the router's patches
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+
+# Time the routed level with extracted parasitics
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+report_corners "final"
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators

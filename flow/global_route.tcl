@@ -1,0 +1,35 @@
+# Global routing and repair on its parasitics
+
+set ::clock_tree_built 1
+source flow/corners.tcl
+
+# Route signals from M2 and clocks from M4 up to the level's top layer
+# M1 carries the cells' pins and rails, so it is reached only through pin access.
+set top_layer $::env(TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Route, and keep the congestion map
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# Time the routes
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# Repair what the routes' parasitics show, then route the changes
+set_max_fanout 24 [current_design]
+set_max_transition 250 [current_design]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement -max_displacement {1500 300}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
+
+# Report the repaired routes
+estimate_parasitics -global_routing
+report_corners "repaired"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(OUTPUT)

@@ -1,0 +1,137 @@
+# Scan chains by location
+
+source flow/load.tcl
+
+# Chains of each clock domain, as scan port indices
+set chains_by_clock $::env(SCAN_CHAINS)
+
+# Clock port that reaches a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    set input [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]
+    set net [[[$driver getInst] findITerm $input] getNet]
+  }
+  return ""
+}
+
+# Order one chain's flops as a U that starts and ends on the side of its scan pins
+# The lower half runs away from that side in 5.4 um columns and the upper half comes back, each column in alternate directions.
+proc u_order {flops pin_side} {
+  set column_width [ord::microns_to_dbu 5.4]
+  set by_height {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend by_height [list $y $x $inst]
+  }
+  set by_height [lsort -integer -index 0 $by_height]
+  set half [expr {[llength $by_height] / 2}]
+  set order {}
+  set away [expr {$pin_side eq "east" ? "west" : "east"}]
+  foreach part [list [lrange $by_height 0 [expr {$half - 1}]] [lrange $by_height $half end]] direction [list $away $pin_side] {
+    set keyed {}
+    foreach entry $part {
+      lassign $entry y x inst
+      set column [expr {$x / $column_width}]
+      set rank [expr {$direction eq "west" ? -$column : $column}]
+      set along [expr {$column % 2 ? -$y : $y}]
+      lappend keyed [list $rank $along $inst]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $entry 2]
+    }
+  }
+  return $order
+}
+
+# Split a domain's flops into horizontal bands of equal count, south to north
+proc bands {flops count} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [lindex [$inst getLocation] 1] $inst]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set total [llength $sorted]
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend result [lrange $sorted [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+  }
+  return $result
+}
+
+# Group the scan flops by clock domain
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+}
+
+# Cut each domain into bands, one chain each, and stitch them from scan_in to scan_out
+dict for {clock ports} $chains_by_clock {
+  if {![dict exists $domains $clock]} {
+    error "no scan flops on clock $clock"
+  }
+  foreach port $ports band [bands [dict get $domains $clock] [llength $ports]] {
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+
+    # Start and end the chain on the side of the scan pins
+    set die [$block getDieArea]
+    set pin_side [expr {[[$scan_in getBBox] xMin] > ([$die xMin] + [$die xMax]) / 2 ? "east" : "west"}]
+
+    # Feed the first flop from scan_in
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in_$port"]
+      $scan_in connect $net
+    }
+    foreach flop [u_order $band $pin_side] {
+      [$flop findITerm SI] connect $net
+      set output [$flop findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$flop getName]"]
+        $output connect $net
+      }
+    }
+
+    # Move scan_out from its constant onto the last flop's output
+    $scan_out disconnect
+    $scan_out connect $net
+    puts "chain $port on $clock: [llength $band] flops, from and to the $pin_side side"
+  }
+}
+
+# Remove tie cells left without loads
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [lindex [$inst getITerms] end]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    puts "removing unloaded [$inst getName]"
+    odb::dbInst_destroy $inst
+  }
+}
+write_db $::env(OUTPUT)
