@@ -5,7 +5,7 @@ PYTHON  ?= python3
 THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all ci cases model-test bench bench-tile lanes latency latency-fault clean
+.PHONY: all ci cases model-test bench bench-tile lanes latency latency-fault reset-x reset-x-fault scan-shift scan-shift-fault clean
 
 all: ci
 
@@ -37,6 +37,20 @@ latency:
 
 latency-fault:
 	$(MAKE) -C tests/bank_latency fault
+
+# Four-state reset simulation of the RTL, and its failure on a lost reset
+reset-x:
+	$(MAKE) -C tests/reset_x run
+
+reset-x-fault:
+	$(MAKE) -C tests/reset_x fault
+
+# Scan shift through every chain of the placed levels, and its failure on a broken link
+scan-shift:
+	$(MAKE) -C tests/scan_shift run-bank_tile run-attn_engine
+
+scan-shift-fault:
+	$(MAKE) -C tests/scan_shift fault
 
 include flow/flow.mk
 
