@@ -19,7 +19,7 @@ if {[llength $banks] != 8 || [llength $scores] != 1} {
   error "expected 8 fakeram_256x128 and 1 fakeregfile_128x64, found [llength $banks] and [llength $scores]"
 }
 
-# Rows end 0.04 um below the outline, so the macro row is flush with the core's north edge
+# Align the macro row to the top row, which ends 0.04 um below the outline
 set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 
 # Place the banks as four facing pairs along the north edge, west to east

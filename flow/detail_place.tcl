@@ -7,4 +7,7 @@ source flow/load.tcl
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement -verbose
+
+# Join the supply pins of the cells that repair added
+global_connect
 write_db $::env(OUTPUT)

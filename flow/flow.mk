@@ -52,6 +52,7 @@ place: bank_tile attn_engine
 # Uncompressed run-time copies of the kit's Liberty files
 kit: $(KIT_LIBS)
 $(KIT_LIBS):
+	@test -d "$(FLOW_HOME)/platforms/asap7/lib/NLDM" || { echo "kit: no ASAP7 Liberty under FLOW_HOME" >&2; exit 1; }
 	@mkdir -p $(dir $@)
 	@echo "kit: copying Liberty files to $(dir $@)"
 	@for file in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LSR]*VT_[SFT][SFT]_nldm_*.lib*; do \

@@ -6,6 +6,74 @@ estimate_parasitics -placement
 # Buffer the ports, so that every port drives or loads one cell
 buffer_ports -inputs -outputs
 
+# Repeaters at the north end of the spine for nets between the north band and the tiles
+# The repair buffers a net along its straight line, and between the band and a tile's pins that line crosses another tile, where no cell can stand.
+if {[llength $blocks]} {
+  set die [$block getDieArea]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set spine_west [$die xMin]
+  set spine_east [$die xMax]
+  set band_bottom [$die yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} {
+      continue
+    }
+    set box [$inst getBBox]
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    if {[$box xMax] <= $centre} {
+      set spine_west [expr {max($spine_west, [$box xMax])}]
+    } else {
+      set spine_east [expr {min($spine_east, [$box xMin])}]
+    }
+  }
+  set repeater_x [expr {($spine_west + $spine_east) / 2}]
+  set repeater_y [expr {$band_bottom - [ord::microns_to_dbu 4.0]}]
+  set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set repeaters 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set tile_pins {}
+    set band_pins {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      if {[[$inst getMaster] getName] in $blocks} {
+        set side tile
+      } elseif {$y >= $band_bottom && ($x < $spine_west || $x > $spine_east)} {
+        set side band
+      } else {
+        set side spine
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $side
+      } elseif {$side eq "tile"} {
+        lappend tile_pins $iterm
+      } elseif {$side eq "band"} {
+        lappend band_pins $iterm
+      }
+    }
+    if {!(($driver eq "band" && [llength $tile_pins]) || ($driver eq "tile" && [llength $band_pins]))} {
+      continue
+    }
+
+    # Move the far side's pins onto a new net behind the repeater
+    set repeater [odb::dbInst_create $block $repeater_master "spine_repeater_$repeaters"]
+    set far_net [odb::dbNet_create $block "spine_repeater_net_$repeaters"]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $far_net
+    foreach iterm [expr {$driver eq "band" ? $tile_pins : $band_pins}] {
+      $iterm connect $far_net
+    }
+    $repeater setLocation $repeater_x $repeater_y
+    $repeater setPlacementStatus PLACED
+    incr repeaters
+  }
+  puts "inserted $repeaters repeaters at the north end of the spine"
+}
+
 # Limit fanout, so that the scan enable and the resets become buffer trees
 set_max_fanout 24 [current_design]
 

@@ -40,6 +40,7 @@ proc count_cells {pattern} {
 set gates_before [count_cells ICG*]
 
 # Map generic logic, keeping every module, with Kogge-Stone carry trees
+# Yosys's own ABC pass and the kit's full-adder cells are skipped, because they leave the INT8 multipliers far slower on ASAP7.
 synth -top $design -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 

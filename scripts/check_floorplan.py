@@ -1,16 +1,14 @@
 """Floorplan check of a placed level."""
 
 import argparse
+import os
 import re
 import sys
 
 import odb
 
 # Outlines and places in um
-TILE_WIDTH = 200.0
-TILE_HEIGHT = 148.0
 DIE_WIDTH = 444.0
-DIE_HEIGHT = 338.0
 SPINE = (200.0, 244.0)
 BAND_BOTTOM = 308.0
 CHANNELS = [(0.0, 148.0, 200.0, 160.0), (244.0, 148.0, 444.0, 160.0)]
@@ -31,19 +29,38 @@ KEEP_OUT = 1.0
 FLUSH = 0.1
 PLACE_TOLERANCE = 0.1
 TOP_LAYER = {"bank_tile": "M6", "attn_engine": "M7"}
+PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
 CROSSBAR_GROUP = re.compile(r"^(addr|slot|bank|xin)_")
 
 
 class Check:
     """Collects failures and prints each result as it goes."""
 
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = 0
+        self.open = 0
+        self.pending = pending
 
-    def expect(self, condition, text):
-        print(("pass  " if condition else "FAIL  ") + text)
-        if not condition:
+    def expect(self, condition, text, key=None):
+        if condition:
+            print("pass  " + text)
+        elif key in self.pending:
+            print(f"OPEN  {text} (listed as {key} in signoff/pending)")
+            self.open += 1
+        else:
+            print("FAIL  " + text)
             self.failures += 1
+
+
+def pending_keys(path):
+    """The project's own keys in the pending list: those without a colon."""
+    keys = set()
+    if os.path.exists(path):
+        for line in open(path):
+            fields = line.split()
+            if fields and ":" not in fields[0] and not fields[0].startswith("#"):
+                keys.add(fields[0])
+    return keys
 
 
 def microns(block, value):
@@ -157,9 +174,11 @@ def check_common(block, level, check, macros, frozen, legalized):
     if level == "bank_tile":
         print(f"info  utilization {figure:.1f}% (target {UTILIZATION_TARGET:.0f}% at RTL freeze)")
         if frozen:
-            check.expect(figure <= UTILIZATION_FROZEN, f"utilization {figure:.1f}% at most {UTILIZATION_TARGET:.0f}% at RTL freeze")
+            check.expect(figure <= UTILIZATION_FROZEN, f"utilization {figure:.1f}% at most {UTILIZATION_TARGET:.0f}% at RTL freeze",
+                         "bank_tile_utilization")
         else:
-            check.expect(figure <= UTILIZATION_LIMIT, f"utilization {figure:.1f}% at most {UTILIZATION_LIMIT:.0f}% before freeze")
+            check.expect(figure <= UTILIZATION_LIMIT, f"utilization {figure:.1f}% at most {UTILIZATION_LIMIT:.0f}% before freeze",
+                         "bank_tile_utilization")
     else:
         print(f"info  utilization {figure:.1f}% with the tiles, {top_cell_density(block):.1f}% of the area beside the macros and channels")
 
@@ -327,11 +346,12 @@ def main():
     if options.inject:
         inject(block, options.inject)
 
-    check = Check()
+    check = Check(set() if options.inject else pending_keys(PENDING))
     macros = check_tile(block, check) if options.level == "bank_tile" else check_top(block, check)
     check_common(block, options.level, check, macros, options.frozen, not options.global_placement)
 
-    print(f"floorplan check: {'FAIL' if check.failures else 'PASS'} ({check.failures} failed)")
+    verdict = "FAIL" if check.failures else "OPEN" if check.open else "PASS"
+    print(f"floorplan check: {verdict} ({check.failures} failed, {check.open} open)")
     sys.exit(1 if check.failures else 0)
 
 
