@@ -33,45 +33,44 @@ MACRO_LIBS := $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 all: lint bank bank-tile score score-tile
 
 # Package at 8 lanes
-$(BUILD)/attn_pkg_8.sv: $(RTL)/attn_pkg.sv
+$(BUILD)/attn_pkg_8.sv $(BUILD)/attn_pkg_16.sv: $(BUILD)/attn_pkg_%.sv: $(RTL)/attn_pkg.sv
 	mkdir -p $(BUILD)
-	sed 's/parameter int LANES = [0-9]*;/parameter int LANES = 8;/' $< > $@
+	sed 's/parameter int LANES = [0-9]*;/parameter int LANES = $*;/' $< > $@
 
 # Lint at both lane counts
 lint: lint-16 lint-8 lint-yosys-16 lint-yosys-8
 
-lint-16:
+lint-16: $(BUILD)/attn_pkg_16.sv
 	@echo "lint: verilator, LANES=16"
-	verilator $(VERILATOR_FLAGS) $(BENCH)/lint.vlt $(RTL)/attn_pkg.sv $(TILE_RTL) $(SIM_MODELS)
+	verilator $(VERILATOR_FLAGS) $(BENCH)/lint.vlt $(BUILD)/attn_pkg_16.sv $(TILE_RTL) $(SIM_MODELS)
 
 lint-8: $(BUILD)/attn_pkg_8.sv
 	@echo "lint: verilator, LANES=8"
 	verilator $(VERILATOR_FLAGS) $(BENCH)/lint.vlt $(BUILD)/attn_pkg_8.sv $(TILE_RTL) $(SIM_MODELS)
 
 # Elaborate with the kit cells and macros as black boxes, as synthesis does
-lint-yosys-16: PACKAGE := $(RTL)/attn_pkg.sv
+lint-yosys-16: PACKAGE := $(BUILD)/attn_pkg_16.sv
 lint-yosys-8: PACKAGE := $(BUILD)/attn_pkg_8.sv
-lint-yosys-16 lint-yosys-8: lint-yosys-%: $(BUILD)/attn_pkg_8.sv
+lint-yosys-16 lint-yosys-8: lint-yosys-%: $(BUILD)/attn_pkg_8.sv $(BUILD)/attn_pkg_16.sv
 	@echo "lint: yosys, LANES=$*"
 	yosys -q -l $(BUILD)/lint_yosys_$*.log -p "$(foreach lib,$(MACRO_LIBS),read_liberty -lib $(lib);) \
 	  read_slang $(PACKAGE) $(TILE_RTL) --top bank_tile --keep-hierarchy; \
 	  hierarchy -check -top bank_tile; proc; check -assert"
 
 # Bank write and read back at stage 4
-bank:
+bank: $(BUILD)/attn_pkg_16.sv
 	@echo "bank: write tokens and read them through the bank pipeline"
-	mkdir -p $(BUILD)
-	iverilog -g2012 -s tb_bank_port -o $(BUILD)/tb_bank_port.vvp $(RTL)/attn_pkg.sv $(BANK_RTL) \
+	iverilog -g2012 -gsupported-assertions -s tb_bank_port -o $(BUILD)/tb_bank_port.vvp $(BUILD)/attn_pkg_16.sv $(BANK_RTL) \
 	  $(BENCH)/tb_bank_port.sv
 	vvp -n $(BUILD)/tb_bank_port.vvp
 
 # Scores against the model at both lane counts
 score: score-16 score-8-once score-8-twice
 
-score-16:
+score-16: $(BUILD)/attn_pkg_16.sv
 	@echo "score: LANES=16"
 	$(PYTHON) $(BENCH)/gen_score_vectors.py --lanes 16 --model-dir $(MODEL) --out $(BUILD)/score_16
-	iverilog -g2012 -s tb_score_lanes -o $(BUILD)/tb_score_16.vvp $(RTL)/attn_pkg.sv $(LANE_RTL) \
+	iverilog -g2012 -gsupported-assertions -s tb_score_lanes -o $(BUILD)/tb_score_16.vvp $(BUILD)/attn_pkg_16.sv $(LANE_RTL) \
 	  $(BENCH)/tb_score_lanes.sv
 	vvp -n $(BUILD)/tb_score_16.vvp +stim=$(BUILD)/score_16/stim.hex +expect=$(BUILD)/score_16/expect.hex
 
@@ -79,21 +78,21 @@ score-8-once score-8-twice: score-8-%: $(BUILD)/attn_pkg_8.sv
 	@echo "score: LANES=8, crossbar word sent $*"
 	$(PYTHON) $(BENCH)/gen_score_vectors.py --lanes 8 --repeat $* --model-dir $(MODEL) \
 	  --out $(BUILD)/score_8_$*
-	iverilog -g2012 -s tb_score_lanes -o $(BUILD)/tb_score_8.vvp $(BUILD)/attn_pkg_8.sv $(LANE_RTL) \
+	iverilog -g2012 -gsupported-assertions -s tb_score_lanes -o $(BUILD)/tb_score_8.vvp $(BUILD)/attn_pkg_8.sv $(LANE_RTL) \
 	  $(BENCH)/tb_score_lanes.sv
 	vvp -n $(BUILD)/tb_score_8.vvp +stim=$(BUILD)/score_8_$*/stim.hex +expect=$(BUILD)/score_8_$*/expect.hex
 
 # Scores probed inside the whole tile, from its pins
-score-tile:
+score-tile: $(BUILD)/attn_pkg_16.sv
 	@echo "score: whole tile, LANES=16"
 	$(PYTHON) $(BENCH)/gen_score_vectors.py --lanes 16 --model-dir $(MODEL) --out $(BUILD)/score_16
-	iverilog -g2012 -s tb_score_lanes -P tb_score_lanes.TILE=1 -o $(BUILD)/tb_score_tile.vvp \
-	  $(RTL)/attn_pkg.sv $(TILE_RTL) $(SIM_MODELS) $(BENCH)/tb_score_lanes.sv
+	iverilog -g2012 -gsupported-assertions -s tb_score_lanes -P tb_score_lanes.TILE=1 -o $(BUILD)/tb_score_tile.vvp \
+	  $(BUILD)/attn_pkg_16.sv $(TILE_RTL) $(SIM_MODELS) $(BENCH)/tb_score_lanes.sv
 	vvp -n $(BUILD)/tb_score_tile.vvp +stim=$(BUILD)/score_16/stim.hex +expect=$(BUILD)/score_16/expect.hex
 
 # Bank write and read back at the tile pins
-bank-tile:
+bank-tile: $(BUILD)/attn_pkg_16.sv
 	@echo "bank: whole tile"
-	iverilog -g2012 -s tb_bank_port -P tb_bank_port.TILE=1 -o $(BUILD)/tb_bank_tile.vvp \
-	  $(RTL)/attn_pkg.sv $(TILE_RTL) $(SIM_MODELS) $(BENCH)/tb_bank_port.sv
+	iverilog -g2012 -gsupported-assertions -s tb_bank_port -P tb_bank_port.TILE=1 -o $(BUILD)/tb_bank_tile.vvp \
+	  $(BUILD)/attn_pkg_16.sv $(TILE_RTL) $(SIM_MODELS) $(BENCH)/tb_bank_port.sv
 	vvp -n $(BUILD)/tb_bank_tile.vvp

@@ -16,27 +16,31 @@ The picture is the placed bank tile of the trial run (`runs/02_trial_placement.r
 ## Status
 
 The design is **not signed off**. The RTL, the testbench and the flow
-through detailed placement exist at full size. Clock trees, routing, GDS
-and the full `signoff` run are not done yet, so every layout and timing
-check of the sign-off tool is open. `signoff/pending` lists each open item.
+through detailed placement exist at full size, and `signoff --only
+lock,design,bench,coverage,mutants` and `signoff --early` pass on both
+levels. Clock trees, routing, GDS and the complete `signoff` run are not
+done yet, so every layout and final timing check of the sign-off tool is
+open. `signoff/pending` lists each open item. RTL freeze is not declared,
+so the outline is still the first estimate.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 1,250 ps | tile placed WNS -6 ps, top placed see below | `runs/02_trial_placement.rst` |
+| Core clock at SS, 0.63 V, 100 C, placed (before the tree) | WNS no worse than -62 ps | tile -13.8 ps, top 0 ps | `runs/02_trial_placement.rst` |
+| Core clock at SS and FF after routing, both modes | no violation | not run | |
 | Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | bench `test=workload` |
 | Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair | `make latency` |
-| Tile cells (ceiling 1.5 x 50,000) | 75,000 | 61,849 | `runs/01_trial_synthesis.rst` |
-| Top cells (ceiling 1.5 x 30,000) | 45,000 | 18,818 | `runs/01_trial_synthesis.rst` |
-| Bench coverage, lines and branches | 90% | passes | `signoff --only coverage` |
+| Tile cells (ceiling 1.5 x 50,000) | 75,000 | 61,849 (plan 25,000) | `runs/01_trial_synthesis.rst` |
+| Top cells (ceiling 1.5 x 30,000) | 45,000 | 18,818 (plan 16,500) | `runs/01_trial_synthesis.rst` |
+| Bench coverage, lines and branches | 90% | 98% / 97% | `signoff --only coverage` |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 / 19 | `signoff --only mutants` |
-| Tile utilization at RTL freeze | 53% | 72% at the 200 x 148 um first estimate | `runs/02_trial_placement.rst` |
+| Tile utilization at RTL freeze | 53% | 72.6% at the 200 x 148 um first estimate (open) | `runs/02_trial_placement.rst` |
+| SLVT share | 25% of cells | tile 8.0%, top 2.8% (placed) | `runs/02_trial_placement.rst` |
+| Scan chains shift end to end | every chain | 20 of 20 | `make scan-shift` |
 | Static IR drop, top / tile | 1.5% / 0.5% | not run | |
-| Setup and hold at SS and FF, both modes | no violation | not run (needs routing) | |
-| SLVT share over all levels | 25% of cells | not run | |
 | DRC and LVS | clean | not run | |
 
-Figures come from commit `HEAD` of this README's last update unless a run
-record names another.
+Each figure comes from the run named beside it, on the commit that last
+changed this table.
 
 ## Using it
 
