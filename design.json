@@ -88,7 +88,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "bank_tile"
   ],
   "platform": "asap7",
   "flow": {
