@@ -60,8 +60,21 @@ them.
      - not judged
      - 150,072 die
 
+   * - ``03_first_clock_tree_and_route``
+     - ``2fb38de`` and ``flow/detail_route.tcl`` of the next commit
+     - ``bank_tile``
+     - global route (not legal)
+     - -606.8
+     - -16,968
+     - -34.4 SS, -68.6 FF
+     - 9,502
+     - not reached
+     - 78% used after the tree
+
 Records
 -------
 
 * ``01_trial_synthesis.rst``: cell counts per unit, and the lane count.
 * ``02_trial_placement.rst``: both levels through detailed placement.
+* ``03_first_clock_tree_and_route.rst``: the tile's clock tree and a global
+  route that overflowed over the macro row.

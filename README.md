@@ -18,15 +18,17 @@ The picture is the placed bank tile of the trial run (`runs/02_trial_placement.r
 The design is **not signed off**. The RTL, the testbench and the flow
 through detailed placement exist at full size, and `signoff --only
 lock,design,bench,coverage,mutants` and `signoff --early` pass on both
-levels. Clock trees, routing, GDS and the complete `signoff` run are not
-done yet, so every layout and final timing check of the sign-off tool is
+levels. The tile has a clock tree, but its first global route overflowed
+over the macro row, so routing, GDS and the complete `signoff` run are not
+done, and every layout and final timing check of the sign-off tool is
 open. `signoff/pending` lists each open item. RTL freeze is not declared,
 so the outline is still the first estimate.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C, placed (before the tree) | WNS no worse than -62 ps | tile -13.8 ps, top 0 ps | `runs/02_trial_placement.rst` |
-| Core clock at SS and FF after routing, both modes | no violation | not run | |
+| Core clock at SS and FF after the tile's clock tree | no violation | SS +1.6 ps, FF hold -2.8 ps | `runs/03_first_clock_tree_and_route.rst` |
+| Core clock at SS and FF after routing, both modes | no violation | not reached: the tile's global route overflows (9,502) over the macro row | `runs/03_first_clock_tree_and_route.rst` |
 | Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | bench `test=workload` |
 | Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair | `make latency` |
 | Tile cells (ceiling 1.5 x 50,000) | 75,000 | 61,849 (plan 25,000) | `runs/01_trial_synthesis.rst` |
@@ -57,6 +59,8 @@ off).
 | `make bench` | the top-level bench through `signoff` |
 | `make latency` | the bank latency table |
 | `make bank_tile`, `make attn_engine` | the flow of one level through detailed placement, a database per stage under `build/LEVEL/` |
+| `make -f Makefile -f flow/backend.mk bank_tile-route` | the tile's clock tree and routing stages, not yet part of the default flow |
+| `make reset-x`, `make scan-shift` | the four-state reset simulation and the scan shift through every chain |
 
 `build/` is scratch space, and every result is rebuilt from the committed
 files. A stage reruns when the content of its inputs changes.
