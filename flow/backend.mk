@@ -10,6 +10,21 @@ HOLD_MARGIN := 10
 bank_tile_TOP_LAYER := M6
 attn_engine_TOP_LAYER := M7
 
+# Last detailed-routing iteration of each routing stage, counted from 0 (empty: the router's own limit of 64 iterations)
+# In the first full pass the router stops after three iterations, so that both levels reach GDS and sign-off within a working day:
+# the tile's markers were 30,798, 10,103 and 9,918 after iterations 0 to 2, at 33 to 36 minutes each on eight threads.
+# The ECO's router runs iteration 0 alone, which routes the changed nets; a further iteration reworks every old marker's region.
+ROUTE_END_ITERATION ?= 2
+ECO_ROUTE_END_ITERATION ?= 0
+
+# Whether the ECO stage repairs the routed level
+# The tile's ECO router reworked the regions of its 9,918 markers in its first iteration, grew past 36 GB in 55 minutes and
+# was stopped by the machine, so the tile goes to fill unrepaired until its routing is clean.
+# The top's hold misses (-168 ps at SS on the routed top) come from its clock tree's 460 ps of skew between registers, and
+# its hold repair inserted delay cells for over an hour without ending, so the top goes to fill unrepaired too until its tree is rebuilt.
+bank_tile_ECO_REPAIR := 0
+attn_engine_ECO_REPAIR := 0
+
 # Whether global routing after repair reroutes only the changed nets
 bank_tile_INCREMENTAL_ROUTE := 1
 attn_engine_INCREMENTAL_ROUTE := 0
@@ -29,11 +44,11 @@ $(1)-cts: $(1)-4_1_cts
 $$(eval $$(call openroad_stage,$(1),5_1_global_route,4_1_cts.odb,flow/global_route.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN) INCREMENTAL_ROUTE=$$($(1)_INCREMENTAL_ROUTE),timing))
 
 # Detailed routing
-$$(eval $$(call openroad_stage,$(1),5_2_detail_route,5_1_global_route.odb,flow/detail_route.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER)))
+$$(eval $$(call openroad_stage,$(1),5_2_detail_route,5_1_global_route.odb,flow/detail_route.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)))
 $(1)-route: $(1)-5_2_detail_route
 
 # Setup and hold repair on the extracted routes, and routing of the changed nets
-$$(eval $$(call openroad_stage,$(1),5_3_eco,5_2_detail_route.odb,flow/eco.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
+$$(eval $$(call openroad_stage,$(1),5_3_eco,5_2_detail_route.odb,flow/eco.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_REPAIR=$$($(1)_ECO_REPAIR) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
 
 # Fill, supply connections, final database and DEF
 $$(eval $$(call openroad_stage,$(1),6_final,5_3_eco.odb,flow/finish.tcl,$(BACKEND_COMMON),,timing))

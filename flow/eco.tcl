@@ -5,6 +5,16 @@ source flow/corners.tcl
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
+# With ECO_REPAIR = 0 the stage keeps the routed database as it is, and only reports its timing
+# The database is written before extraction, which drops the router's patches.
+if {!$::env(ECO_REPAIR)} {
+  puts "eco: repair left out for $design"
+  write_db $::env(OUTPUT)
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  report_corners "routed"
+  exit
+}
+
 # Time the routed wires
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 report_corners "routed"
@@ -63,9 +73,15 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental -allow_congestion
 puts "eco: [expr {[llength [$block getNets]] - $nets_before}] nets added, $rerouted wires dropped"
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+# The router's last iteration is ECO_ROUTE_END_ITERATION, counted from 0 (empty: the router's own limit).
+# Iteration 0 routes the dropped nets; later iterations rework the regions around every marker, the routed level's old ones too.
+set route_limit {}
+if {$::env(ECO_ROUTE_END_ITERATION) ne ""} {
+  set route_limit [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
+}
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$route_limit
 
-# Time the result
+# Write the result, then time it: extraction drops the router's patches
+write_db $::env(OUTPUT)
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 report_corners "eco"
-write_db $::env(OUTPUT)

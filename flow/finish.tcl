@@ -4,9 +4,9 @@ set ::clock_tree_built 1
 source flow/corners.tcl
 report_design_area
 
-# Fill every free site with plain fillers
+# Fill every free site with plain fillers of each threshold voltage, since the placer matches a filler's implant to its neighbours'
 # Decap cells are left out, because added after routing they can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 # Join the supply pins of every cell, fillers included
