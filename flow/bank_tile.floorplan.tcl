@@ -21,8 +21,22 @@ if {[llength $banks] != 8 || [llength $scores] != 1} {
   error "expected 8 fakeram_256x128 and 1 score buffer, found [llength $banks] and [llength $scores]"
 }
 
-# Align the macro row to the top row, which ends 0.04 um below the outline
+# Align the macro row to the core's top, which is the outline's
 set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+
+# Place a macro, and move it down where the placer's snap to the M4 pin tracks lifted it above the core
+# Placed at the core's top, the banks were snapped 0.018 um up, outside the outline; a whole number of M4 pitches keeps the pins on track.
+proc place_inside {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set overshoot [expr {[[$inst getBBox] yMax] - [[$::block getCoreArea] yMax]}]
+  if {$overshoot > 0} {
+    set pitch [[[$::block getTech] findLayer M4] getPitch]
+    set shift [expr {(($overshoot + $pitch - 1) / $pitch) * $pitch}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [lindex [$inst getLocation] 0] [expr {[lindex [$inst getLocation] 1] - $shift}]
+    $inst setPlacementStatus LOCKED
+  }
+}
 
 # Place the banks as four facing pairs along the north edge, west to east
 # Each pair is R180 then MX, so both macros' west-edge pins face the channel between them.
@@ -33,13 +47,14 @@ set bank_height 84.0
 set channel 19.0
 set row_y [expr {$core_top - $bank_height}]
 set x 0.0
+# Areas without rows, as {x1 y1 x2 y2} in um
 set channels {}
 foreach {west east} $banks {
-  place_macro -macro_name [$west getName] -location [list $x $row_y] -orientation R180
+  place_inside $west $x $row_y R180
   set x [expr {$x + $bank_width}]
   lappend channels [list $x $row_y [expr {$x + $channel}] $height]
   set x [expr {$x + $channel}]
-  place_macro -macro_name [$east getName] -location [list $x $row_y] -orientation MX
+  place_inside $east $x $row_y MX
   set x [expr {$x + $bank_width}]
 }
 
@@ -47,24 +62,28 @@ foreach {west east} $banks {
 # It carries the score buffer's pins and the tile pins above the logic band down to the band, and cells there drew the channels' read data east over the last bank.
 lappend channels [list $x $row_y $width $height]
 
+# Keep a strip along the east edge of the logic band free of cells
+# The band's part of the east edge holds about 700 tile pins, 0.115 to 0.15 um apart on M4. With cells up to the edge,
+# 7,800 of the first route's 9,918 markers lay within 12 um of it, while the pins beside the free east end of the macro row routed clean.
+set pin_strip 10.8
+lappend channels [list [expr {$width - $pin_strip}] 0 $width $row_y]
+
 # Place the score buffer at the east end of the row, pins facing east towards the lanes
 set score_height 33.6
-place_macro -macro_name [[lindex $scores 0] getName] -location [list $x [expr {$core_top - $score_height}]] -orientation MY
+place_inside [lindex $scores 0] $x [expr {$core_top - $score_height}] MY
 
-# Cut the rows out of the pin channels, so they hold no cells
+# Cut the rows out of the pin channels and the free areas, so they hold no cells
 # The routes need every track there, and the hold buffers of the macro inputs stand in the logic band below.
-set row_bottom [ord::microns_to_dbu $row_y]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $row_bottom} {
-    continue
-  }
   set site [$row getSite]
   set site_width [$site getWidth]
   set pieces [list [list [$box xMin] [$box xMax]]]
   foreach channel $channels {
-    set west [ord::microns_to_dbu [lindex $channel 0]]
-    set east [ord::microns_to_dbu [lindex $channel 2]]
+    lassign [lmap value $channel {ord::microns_to_dbu $value}] west south east north
+    if {[$box yMax] <= $south || [$box yMin] >= $north} {
+      continue
+    }
     set cut {}
     foreach piece $pieces {
       lassign $piece from to
@@ -76,6 +95,9 @@ foreach row [$block getRows] {
       lappend cut [list [expr {($east + $site_width - 1) / $site_width * $site_width}] $to]
     }
     set pieces $cut
+  }
+  if {[llength $pieces] == 1} {
+    continue
   }
   set index 0
   foreach piece $pieces {

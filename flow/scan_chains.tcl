@@ -107,6 +107,34 @@ foreach inst [$block getInsts] {
   dict lappend domains [clock_root [$inst findITerm CLK]] $inst
 }
 
+# Remove the cells that drive a net with no load and no port, back to the tie cells, and the nets themselves
+proc remove_dead_drivers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    puts "removing [$inst getName], left without loads by the old scan_out net"
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_drivers $input
+    }
+  }
+}
+
 # Cut each domain into bands, one chain each, and stitch them from scan_in to scan_out
 dict for {clock ports} $chains_by_clock {
   if {![dict exists $domains $clock]} {
@@ -136,9 +164,12 @@ dict for {clock ports} $chains_by_clock {
       }
     }
 
-    # Move scan_out from its constant onto the last flop's output
+    # Move scan_out from its constant onto the last flop's output, and remove the constant's buffers
+    # A buffer left driving the old net, which keeps the port's name, drives the port a second time in the written netlist.
+    set old_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
+    remove_dead_drivers $old_net
     puts "chain $port on $clock: [llength $band] flops, from and to the $pin_side side"
   }
 }
