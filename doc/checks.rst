@@ -29,6 +29,12 @@ module. It reads the netlists and parasitics that the sign-off runs leave:
    * - ``constraints/attn_engine.MODE.sdc``
      - the top's clocks, budgets and exceptions
 
+The sign-off tool writes its SPEF with ``|`` as the divider and the
+netlist's ``/`` inside names, which the netlist reader keeps escaped. The
+script therefore reads a copy in the report folder with ``/`` as the
+divider and each ``/`` of a name escaped; read as written, no net of either
+level was found and the run failed on 286,472 drivers without parasitics.
+
 The tile's own SDC is not read, because in a flat run the top's clocks
 reach the tile registers through the tile's tree. Clocks are propagated,
 and cells and nets are derated by 5% early and late.

@@ -6,18 +6,20 @@ import argparse
 BUMP_PITCH = 40.0
 PAD_SIZE = 16.0
 POINTS_PER_PAD = 5
-STRAP_OFFSET = {"VDD": 10.0, "VSS": 30.0}
+# Centre lines of each net's first M9 strap, as the grid draws them: pdngen's offset of 10 um is the first strap's
+# centre, and its first strap is VSS (an earlier copy took VDD there, and the sign-off tool found no VDD wire under those points).
+STRAP_CENTRE = {"VSS": 10.0, "VDD": 30.0}
 STRAP_WIDTH = 1.6
 ROW_OFFSET = {"VDD": 20.0, "VSS": 40.0}
 
 
 def points(net, width, height):
     """Points on the net's M9 straps under each of its bumps."""
-    centre_x = STRAP_OFFSET[net] + STRAP_WIDTH / 2
     step = PAD_SIZE / (POINTS_PER_PAD - 1)
     found = []
-    x = centre_x
-    while x < width:
+    x = STRAP_CENTRE[net]
+    # A strap that would cross the east edge is not drawn
+    while x + STRAP_WIDTH / 2 <= width:
         y = ROW_OFFSET[net]
         while y + PAD_SIZE / 2 <= height:
             for index in range(POINTS_PER_PAD):

@@ -130,13 +130,18 @@ if {[llength $problems]} {
   finish
 }
 
-# Read one SPEF, with the divider its header names
+# Read one SPEF
+# The sign-off tool writes its SPEF with '|' as the divider and the netlist's '/' inside names. The netlist reader keeps such a
+# '/' escaped, so a copy with '/' as the divider and each '/' of a name escaped is read instead; read as written, no net was found.
 proc read_parasitics {file args} {
   require $file
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-  sta::set_path_divider $divider
+  if {$divider ne "/"} {
+    set copy $::report_dir/[file tail [file dirname [file dirname $file]]]_[file tail $file]
+    exec sed -e {s#/#\\/#g} -e "s#^\\*DIVIDER .*#*DIVIDER /#" $file > $copy
+    set file $copy
+  }
   read_spef {*}$args $file
-  sta::set_path_divider /
 }
 
 # Read the top's parasitics and each tile instance's

@@ -42,6 +42,39 @@ lef = "build/bank_tile/abstract/bank_tile.lef"
 gds = "build/bank_tile/6_final.gds"
 lib = { slow = "build/bank_tile/abstract/bank_tile_SS.lib", typical = "build/bank_tile/abstract/bank_tile_TT.lib", fast = "build/bank_tile/abstract/bank_tile_FF.lib" }
 
+# Crossings between the register clock and the core clock
+# The register port and the core exchange a four-phase request and acknowledge, each through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.acknowledge_reg", "u_reg_port.request_reg"]
+reason = "four-phase handshake between reg_clk and clk: request and acknowledge are levels that each enter the other domain through sync_2ff"
+
+# Both resets assert at once and release through their own domain's synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_reset_sync.stage1_reg"]
+reason = "the register interface's reset, released through the reg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reg_port.u_core_reset_sync.stage1_reg", "u_reset_sync.stage1_reg"]
+reason = "the core reset, released through a synchronizer in each clock domain"
+
+# Address, write data and direction stay still from the request until the acknowledge, and read data from the acknowledge until the request falls.
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data[*]_reg"]
+to = ["u_reg_port.reg_rdata[*]_reg"]
+reason = "read data is held by the core while acknowledge is high, and the port loads it only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.write_data[*]_reg", "u_reg_port.address[*]_reg", "u_reg_port.write_enable_reg"]
+to = ["u_reg_core.clear_command_reg", "u_reg_core.flush_command_reg", "u_reg_core.read_data[*]_reg", "u_reg_core.scale[*]_reg"]
+reason = "address, data and direction are held by the port while request is high, and the core samples them only on the synchronized request"
+
 # Static IR with every macro active, at the specification's estimates
 # The tiles count with their own run's power; the feed points are the bumps, in signoff/attn_engine.bumps.toml.
 [power]
