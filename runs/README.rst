@@ -120,6 +120,26 @@ them.
      - 2
      - 9,918 router markers after iteration 2
      - 53.1% used placed
+   * - ``06_first_signoff``
+     - ``6089eec``
+     - ``bank_tile``
+     - GDS and ``signoff run`` (FAIL)
+     - -20.4 (sign-off, func SS)
+     - -47.9
+     - -2.5 FF (sign-off)
+     - 2
+     - 9,918 router markers; DRC and 358 LVS shorts at the pin edge
+     - 55% used routed
+   * - ``06_first_signoff``
+     - ``6089eec``, placed and routed against tile views of ``4_1_cts``
+     - ``attn_engine``
+     - GDS and ``signoff run`` (stopped in routing by the machine's memory); drc, lvs, levels and mutants run apart
+     - -353.3 (sign-off, func SS)
+     - -1,743
+     - -196.0 SS (sign-off)
+     - 0
+     - 2,823 router markers
+     - 199,272 die
 
 Records
 -------
@@ -132,3 +152,5 @@ Records
   channels, its macro clock and the macro row's east end.
 * ``05_first_full_pass.rst``: both levels from the freeze placement towards
   GDS, and the top's clock tree.
+* ``06_first_signoff.rst``: both levels routed, filled and streamed to
+  GDS, their first sign-off runs, and flat timing across them.

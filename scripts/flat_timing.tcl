@@ -242,6 +242,14 @@ if {[catch {
     }
   }
 
+  # Keep the worst setup and hold paths of the whole design with the boundary paths
+  sta::redirect_file_append_begin $paths_file
+  puts "Worst setup path of the whole design"
+  report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew input_pins} -digits 2
+  puts "Worst hold path of the whole design"
+  report_checks -path_delay min -format full_clock_expanded -fields {fanout capacitance slew input_pins} -digits 2
+  sta::redirect_file_append_end
+
   # Clock arrival at a register's clock pin, midway between early and late
   proc arrival {pin} {
     if {[info exists ::arrivals($pin)]} {

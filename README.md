@@ -21,25 +21,47 @@ the east end, and the logic band below.
 The design is **not signed off**. RTL freeze is declared on the RTL of
 commit `ef8bb7c`, which has not changed since, and the outline is fixed:
 a tile of 233.28 x 174.15 um (53.1% placed) and a die of 510.56 x 390.30
-um (199,272 um2). Both levels were stopped in detailed routing: the
-tile's global route has an overflow of 2 and the top's none, and the
-router left 9,918 and about 8,300 markers after its last full iterations
-(`runs/05_first_full_pass.rst`). No level has reached GDS or a complete
-`signoff run`, so every layout and final timing
-check of the sign-off tool is open, and `signoff/pending` lists each open
-item. The top's clock tree will miss the 20 ps budget for skew between
-the levels' boundary registers by a wide margin: its registers span 361
-to 822 ps of latency at SS, while the tiles' clock pins see 236 ps and
-their registers 249 to 438 ps more. Flat timing is to measure it once
-both levels have run through `signoff`.
+um (199,272 um2).
+
+Both levels have been routed, filled and streamed to GDS once, and the
+sign-off tool has run on each (`runs/06_first_signoff.rst`). Its verdict
+is FAIL on both; `signoff/pending` lists every open item with its figure.
+What is open:
+
+- Routing. The tile's router left 9,918 markers after three iterations,
+  about 7,800 of them at the east pin edge, which sign-off sees as DRC
+  errors and 358 LVS shorts there; the top left 2,823. Commit `bbf5fc4`
+  keeps the tile's logic band free of cells along that edge.
+- Timing. The tile misses setup by 20 ps (8 endpoints) and hold by 2.5 ps
+  (1 endpoint). The top's clock tree is not balanced against the tiles':
+  sign-off finds hold misses of up to 196 ps from tile outputs into the
+  crossbar and a port skew of 129 ps, and flat timing finds up to 199 ps
+  between the levels' boundary registers against the 20 ps budget of
+  design review finding R11. The scan input that crosses the die into
+  `u_tile3` misses setup by 353 ps unbuffered.
+- The top's gate-level runs stop at the first clock edge on an assertion
+  inside the tile RTL, and the tile's netlist does not yet match its RTL
+  on 810 registers (`rtl`).
+- The top of this run was placed against the tile's clock-tree views, not
+  the routed tile's, so it is not the top that `make` builds.
+- The tile's static IR drop is 0.507% against 0.5%; the top's is 1.30%
+  against 1.5%.
+
+What passes: at both levels the bench, coverage, mutants, equivalence of
+the final netlist with synthesis, crossings, placement, grid, antenna,
+power, parasitics, corners, SDC, constraints and exceptions; at the tile
+also gate-level simulation and clocks.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C, placed (before the tree) | WNS no worse than -62 ps | tile -22.2 ps, top +2.9 ps | `runs/04_freeze_outline.rst`, `runs/05_first_full_pass.rst` |
 | Core clock after the tile's tree and global route, SS setup / FF hold | no violation | -23.4 ps / +0.8 ps (global-route parasitics) | `runs/04_freeze_outline.rst` |
-| Core clock after the top's global route, SS setup / FF hold | no violation | -229 ps (scan input into `u_tile3`) / -12.9 ps | `runs/05_first_full_pass.rst` |
-| Core clock after routing, both modes, SS and FF | no violation | not reached | `runs/05_first_full_pass.rst` |
+| Core clock at sign-off, tile: setup / hold, both modes, SS to FF | no violation | -20.4 ps (8 endpoints) / -2.5 ps (1 endpoint) | `runs/06_first_signoff.rst` |
+| Core clock at sign-off, top: setup / hold | no violation | -353 ps (scan input into `u_tile3`) / -196 ps (786 endpoints) | `runs/06_first_signoff.rst` |
+| Flat timing of both levels, SS setup / hold | no violation | -377 ps / -66 ps | `runs/06_first_signoff.rst` |
+| Skew between the levels' boundary registers (R11) | 20 ps | 199 ps at SS, 149 ps at FF | `runs/06_first_signoff.rst` |
 | Global route overflow, tile / top | 0 | 2 / 0 | `runs/04_freeze_outline.rst` |
+| Router markers after three iterations, tile / top | 0 | 9,918 / 2,823 | `runs/06_first_signoff.rst` |
 | Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | bench `test=workload` |
 | Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair | `make latency` |
 | Tile cells (ceiling 1.5 x 50,000) | 75,000 | 61,840 after synthesis (plan 25,000) | `runs/01_trial_synthesis.rst` |
@@ -50,15 +72,20 @@ both levels have run through `signoff`.
 | Tile utilization at RTL freeze | 53% | 53.1% placed | `runs/04_freeze_outline.rst` |
 | Plain channels between tiles | 12 um | 11.98 um | `make targets` on the freeze placement |
 | SLVT share over all levels | 25% of cells | 7.5% (placed) | `make targets` on the freeze placement |
-| Scan chains shift end to end | every chain | 20 of 20 (trial placement) | `make scan-shift` |
-| Static IR drop, top / tile | 1.5% / 0.5% | not run | |
-| DRC and LVS | clean | not run | |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 17 of 17 steps pass, about 36 minutes (tile flow through placement 30 minutes, beside the simulations) | `make ci` |
+| Scan chains shift end to end | every chain | tile: 4 of 4 on the routed tile; top: 20 of 20 on the trial placement | `make scan-shift` (`STAGE=6_final`) |
+| Static IR drop, top / tile | 1.5% / 0.5% | 1.30% / 0.507% | `runs/06_first_signoff.rst` |
+| DRC and LVS, tile | clean | DRC errors and 358 shorts at the pin edge | `runs/06_first_signoff.rst` |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 17 of 17 steps pass, 33 minutes beside other runs (tile flow through placement 29 minutes, beside the simulations) | `make ci` |
 
-Each figure comes from the run named beside it. The layout figures are
-from the freeze runs of commits `51b382c` to `85ce010` (see
-`runs/README.rst`), the bench, coverage and mutant figures from the RTL of
-`ef8bb7c`, and the CI figure from a fresh clone of `8dba993`.
+Each figure comes from the run named beside it. The placed and
+global-route figures are from the freeze runs of commits `51b382c` to
+`85ce010`; the routed, sign-off and flat-timing figures from
+`runs/06_first_signoff.rst`, whose layouts were made with the flow of
+`6089eec` (the fixes of `bbf5fc4` and `ce889a8` came from its reports and
+have not been through a layout yet); the bench, coverage and mutant
+figures from the RTL of `ef8bb7c`; and the CI figure from a fresh clone of
+`ce889a8` (later commits change the run records, the pending list and
+the flat-timing report, which CI does not run).
 
 ## Using it
 
