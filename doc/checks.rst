@@ -40,7 +40,8 @@ reach the tile registers through the tile's tree. Clocks are propagated,
 and cells and nets are derated by 5% early and late.
 
 Each session writes ``build/reports/flat_timing/MODE_CORNER.txt`` and the
-worst paths across the boundary in ``MODE_CORNER.paths.rpt``:
+worst setup and hold paths of the whole design, then the worst paths
+across the boundary, in ``MODE_CORNER.paths.rpt``:
 
 .. list-table::
    :header-rows: 1

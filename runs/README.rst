@@ -154,3 +154,7 @@ Records
   GDS, and the top's clock tree.
 * ``06_first_signoff.rst``: both levels routed, filled and streamed to
   GDS, their first sign-off runs, and flat timing across them.
+
+``signoff.csv`` holds the figures of each level's last complete sign-off
+run on a layout that ``make`` builds; ``signoff run --record`` writes it
+(``make signoff-tile``, ``make signoff-top``), and it is not edited by hand.
