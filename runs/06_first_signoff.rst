@@ -170,13 +170,13 @@ stale rows of the earlier pending list (which named every check) are:
      - stopped by the machine (34.6 GB), not run again
    * - drc
      - M4 to M6 spacing, V3 to V5 spacing and M4 bends, at x 224 to 233 um
-     - running apart when this record was written
+     - not finished: run apart, it was stopped by the machine at 24.7 GB beside the next tile's router
    * - lvs
      - 358 shorts at the pin edge
-     - running apart when this record was written
+     - not reached
    * - mutants
      - passes
-     - running apart when this record was written
+     - not reached
    * - levels
      - not applicable
      - fails: the tile's run ends in FAIL
@@ -184,8 +184,13 @@ stale rows of the earlier pending list (which named every check) are:
 Both levels pass design, size, bench, coverage, equiv, placement, grid,
 antenna, power, parasitics, corners, sdc, constrained and exceptions.
 The top's first run was stopped by the machine in its routing check, when
-the check's process reached 34.6 GB beside the next tile's router; drc,
-lvs, levels and mutants then ran on their own (``--only``).
+the check's process reached 34.6 GB beside the next tile's router. A run
+of drc, lvs, levels and mutants alone (``--only``) was stopped the same
+way in drc, at 24.7 GB. So the top's routing, drc, lvs and mutants have
+no result from this run; they need the machine's memory to themselves.
+The top's scan shift on its routed netlist (``STAGE=6_final``, with the
+routed tile's chains) passes on all 20 chains, as does the tile's on its
+four.
 
 The top's gate-level failure comes from the tile's RTL, which the top's
 gate-level run simulates: the tile registers its reset (``rst =

@@ -44,13 +44,17 @@ What is open:
   on 810 registers (`rtl`).
 - The top of this run was placed against the tile's clock-tree views, not
   the routed tile's, so it is not the top that `make` builds.
+- The top's routing, DRC, LVS and mutant checks have no result: the
+  machine stopped them twice when they ran beside another route, at 34.6
+  and 24.7 GB.
 - The tile's static IR drop is 0.507% against 0.5%; the top's is 1.30%
   against 1.5%.
 
-What passes: at both levels the bench, coverage, mutants, equivalence of
-the final netlist with synthesis, crossings, placement, grid, antenna,
-power, parasitics, corners, SDC, constraints and exceptions; at the tile
-also gate-level simulation and clocks.
+What passes: at both levels the bench, coverage, equivalence of the final
+netlist with synthesis, crossings, placement, grid, antenna, power,
+parasitics, corners, SDC, constraints and exceptions; at the tile also
+mutants, gate-level simulation and clocks; the scan shift through all 20
+chains of the routed top and its tiles.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -72,7 +76,7 @@ also gate-level simulation and clocks.
 | Tile utilization at RTL freeze | 53% | 53.1% placed | `runs/04_freeze_outline.rst` |
 | Plain channels between tiles | 12 um | 11.98 um | `make targets` on the freeze placement |
 | SLVT share over all levels | 25% of cells | 7.5% (placed) | `make targets` on the freeze placement |
-| Scan chains shift end to end | every chain | tile: 4 of 4 on the routed tile; top: 20 of 20 on the trial placement | `make scan-shift` (`STAGE=6_final`) |
+| Scan chains shift end to end | every chain | 20 of 20 on the routed top with the routed tile's 4 | `make scan-shift` (`STAGE=6_final`) |
 | Static IR drop, top / tile | 1.5% / 0.5% | 1.30% / 0.507% | `runs/06_first_signoff.rst` |
 | DRC and LVS, tile | clean | DRC errors and 358 shorts at the pin edge | `runs/06_first_signoff.rst` |
 | CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 17 of 17 steps pass, 33 minutes beside other runs (tile flow through placement 29 minutes, beside the simulations) | `make ci` |
