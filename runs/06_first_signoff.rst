@@ -243,7 +243,10 @@ routed tile at each of ``u_tile0`` to ``u_tile3``), from the script of
      - as func FF
 
 Annotation: 9 drivers without parasitics and 20 partly annotated, within
-the script's limits of 10 and 30. The worst setup path at func SS is
+the script's limits of 10 and 30. ``make flat-timing-fault`` with the same
+script and inputs fails each of its bad runs for its cause: without
+``u_tile2``'s SPEF on 72,962 drivers without parasitics, and at a 300 ps
+period on setup (-1,327 ps over 52,736 endpoints). The worst setup path at func SS is
 ``scan_in[12]`` into ``u_tile3/scan_in[0]``, as at sign-off. In shift
 mode the script leaves ``scan_en`` free, and its worst setup paths run
 from ``scan_en``, an input timed against the core clock with a 4 ns
