@@ -22,3 +22,35 @@ switch $::env(VIEW) {
     write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/abstract/${design}_$corner.lib
   }
 }
+
+# Write the mean clock insertion of the port registers, which the top's tree balances against
+# Test and reset ports are left out: their nets reach every flop.
+if {$::env(VIEW) eq "lib"} {
+  source flow/boundary.tcl
+  set ::boundary {}
+  set ::walked {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(clk|rst_n|scan_.*)$} [$bterm getName]]} {
+      continue
+    }
+    walk_boundary $net [expr {[$bterm getIoType] eq "INPUT" ? "out" : "in"}] 0
+  }
+  sta::find_timing 1
+  set total 0.0
+  set count 0
+  foreach name [dict keys $::boundary] {
+    set arrival [clock_arrival [sta::find_pin $name/CLK]]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no port register has a clock arrival"
+  }
+  set handle [open $out_dir/abstract/${design}_$corner.insertion w]
+  puts $handle [format %.1f [expr {$total / $count}]]
+  close $handle
+  puts [format "abstract: %d port registers, mean clock insertion %.1f ps" $count [expr {$total / $count}]]
+}

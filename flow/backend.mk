@@ -11,11 +11,18 @@ bank_tile_TOP_LAYER := M6
 attn_engine_TOP_LAYER := M7
 
 # Last detailed-routing iteration of each routing stage, counted from 0 (empty: the router's own limit of 64 iterations)
-# In the first full pass the router stops after three iterations, so that both levels reach GDS and sign-off within a working day:
-# the tile's markers were 30,798, 10,103 and 9,918 after iterations 0 to 2, at 33 to 36 minutes each on eight threads.
+# Iterations 0 to 2 rework every region (33 to 36 minutes each for the tile on eight threads); from iteration 3 on the router
+# reworks only the regions with markers, so a clean level ends early. Twenty iterations leave a stalled region to the report.
 # The ECO's router runs iteration 0 alone, which routes the changed nets; a further iteration reworks every old marker's region.
-ROUTE_END_ITERATION ?= 2
+ROUTE_END_ITERATION ?= 19
 ECO_ROUTE_END_ITERATION ?= 0
+
+# Tree script of each level, with the files it sources
+# The top balances its tree against the tiles' port registers after the builder is done.
+bank_tile_CTS_SCRIPT := flow/cts.tcl
+bank_tile_CTS_INPUTS :=
+attn_engine_CTS_SCRIPT := flow/attn_engine.cts.tcl
+attn_engine_CTS_INPUTS := flow/balance_clock.tcl flow/boundary.tcl
 
 # Whether the ECO stage repairs the routed level
 # The tile's ECO router reworked the regions of its 9,918 markers in its first iteration, grew past 36 GB in 55 minutes and
@@ -37,7 +44,7 @@ define backend_rules
 .PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
 
 # Clock tree, then setup and hold repair at SS and FF
-$$(eval $$(call openroad_stage,$(1),4_1_cts,3_4_detail_place.odb,flow/cts.tcl,$(BACKEND_COMMON),MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
+$$(eval $$(call openroad_stage,$(1),4_1_cts,3_4_detail_place.odb,$$($(1)_CTS_SCRIPT),$(BACKEND_COMMON) $$($(1)_CTS_INPUTS),MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
 $(1)-cts: $(1)-4_1_cts
 
 # Global routing, with repair on its parasitics

@@ -35,7 +35,7 @@ attn_engine_PINS := flow/pins/attn_engine.pins
 attn_engine_SDC := constraints/attn_engine.func.sdc
 attn_engine_SDC_FILES := $(attn_engine_SDC) constraints/attn_engine.crossings.sdc constraints/environment.sdc
 attn_engine_HARD_BLOCKS := bank_tile
-attn_engine_BLOCK_VIEWS := $(addprefix $(FLOW_BUILD)/bank_tile/abstract/bank_tile,.lef _SS.lib _TT.lib _FF.lib)
+attn_engine_BLOCK_VIEWS := $(addprefix $(FLOW_BUILD)/bank_tile/abstract/bank_tile,.lef _SS.lib _TT.lib _FF.lib _SS.insertion)
 attn_engine_SCAN_CHAINS := clk {16 17 18} reg_clk {19}
 attn_engine_DENSITY := 0.60
 # The tiles count in the top's utilization, so its limit for repair is high
@@ -145,6 +145,8 @@ $(bank_tile_ABSTRACT)/bank_tile.lef: $(bank_tile_ABSTRACT)/stamp
 $(bank_tile_ABSTRACT)/bank_tile_%.lib: $(bank_tile_ABSTRACT)/stamp
 	@$(RUN) $(bank_tile_ABSTRACT)/lib_$*.log env $(bank_tile_ENV) INPUT=$(bank_tile_ABSTRACT_DB) \
 	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW=lib CORNER=$* $(OPENROAD) -exit flow/abstract.tcl
+$(bank_tile_ABSTRACT)/bank_tile_SS.insertion: $(bank_tile_ABSTRACT)/bank_tile_SS.lib
+	@test -f $@
 
 # Floorplan check of the placed levels, both run before the verdict
 floorplan-check: $(bank_tile_OUT)/3_4_detail_place.odb $(attn_engine_OUT)/3_4_detail_place.odb

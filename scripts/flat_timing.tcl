@@ -212,9 +212,12 @@ set_propagated_clock [all_clocks]
 # Free scan enable in shift mode, so that the clock gates pass the rising edge
 # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, which would leave the registers behind it untimed.
 # Free, the enable times capture paths at the shift clock as well, which only adds checks.
+# The enable's own paths stay untimed, as with sign-off's constant: it is held high through every shift, and its
+# input delay on clk would otherwise meet the 1.25 ns crossing bound at the register clock's scan flops.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-  note [format "%-16s scan_en left free, so gated registers see the rising edge" "Shift mode"]
+  set_false_path -from [get_ports scan_en]
+  note [format "%-16s scan_en left free, so gated registers see the rising edge, and its own paths untimed" "Shift mode"]
 }
 
 # Hold cells and nets to 5% OCV whatever the SDC sets

@@ -1,0 +1,165 @@
+# Clock balancing against the hardened blocks
+
+source flow/boundary.tcl
+
+# The tree builder balances a tile's clock pin on the latest register of its view, and its gated branches leave the
+# top's leaf clusters spread over 150 ps at SS. Boundary paths between the levels are 20 to 40 um long, so their hold
+# needs the boundary registers of both levels within about 20 ps (design review R11). Each round measures the
+# arrivals at SS, then delays each early leaf cluster, and each tile pin whose port registers come early, by one buffer.
+
+set balance_buffer [get_lib_cells */BUFx4_ASAP7_75t_L]
+set upsize_buffer [get_lib_cells */BUFx12f_ASAP7_75t_L]
+set balance_tolerance 10.0
+set balance_step 18.0
+set balance_rounds 8
+set balance_count 0
+
+# Mean port-register insertion of each block, from the file written with its slow view
+set block_insertion {}
+foreach name $blocks {
+  set handle [open [block_view $name _SS.insertion]]
+  set value [string trim [read $handle]]
+  close $handle
+  if {![string is double -strict $value]} {
+    error "[block_view $name _SS.insertion] holds no insertion delay"
+  }
+  dict set block_insertion $name $value
+}
+
+# Registers on the core clock's tree, and the block instances
+set core_registers {}
+set block_pins {}
+set clock_nets [list [[$block findBTerm clk] getNet]]
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $blocks} {
+      lappend block_pins [list [$inst getName] $iterm [dict get $block_insertion $master]]
+    } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+      lappend core_registers $iterm
+    } elseif {[string match BUF* $master] || [string match ICG* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend clock_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "balance: [llength $core_registers] registers and [llength $block_pins] blocks on the core clock"
+
+# Registers that launch into or capture from a block
+set ::boundary {}
+set ::walked {}
+foreach entry $block_pins {
+  set inst [[lindex $entry 1] getInst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    walk_boundary $net [expr {[$iterm isInputSignal] ? "in" : "out"}] 0
+  }
+}
+puts "balance: [dict size $::boundary] registers meet the blocks' pins"
+
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  sta::find_timing 1
+
+  # Group the core registers by the cell that drives their clock pins
+  set leaves {}
+  set boundary_arrivals {}
+  foreach iterm $core_registers {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    set pin_name "[[$iterm getInst] getName]/CLK"
+    set arrival [clock_arrival [sta::find_pin $pin_name]]
+    if {$arrival eq "" || $driver eq "NULL"} {
+      continue
+    }
+    if {[dict exists $::boundary [[$iterm getInst] getName]]} {
+      lappend boundary_arrivals $arrival
+    }
+    dict lappend leaves [[$driver getInst] getName] $arrival
+  }
+  set target_count [llength $boundary_arrivals]
+  if {$target_count == 0} {
+    error "no register of this level meets a block's pins"
+  }
+
+  # Fix the target in the first round, at the third quartile of the boundary registers' arrivals
+  # The late quarter sits on long leaf wires in the channels beside the tiles, which delay cells cannot shorten.
+  # Later rounds would chase their own delays upward.
+  if {$round == 1} {
+    set sorted [lsort -real $boundary_arrivals]
+    set target [lindex $sorted [expr {int(0.75 * ($target_count - 1))}]]
+  }
+
+  # Delay each leaf cluster that arrives early, by a buffer ahead of its driver
+  set moved 0
+  set late 0
+  dict for {name arrivals} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$mean > $target + $balance_tolerance} {
+      incr late
+      set driver [$block findInst $name]
+      if {$round == 1 && ([string match BUFx4* [[$driver getMaster] getName]] || [string match BUFx8_* [[$driver getMaster] getName]])} {
+        replace_cell [sta::find_instance $name] $upsize_buffer
+        incr moved
+      }
+      continue
+    }
+    if {$mean >= $target - $balance_step} {
+      continue
+    }
+    set driver [$block findInst $name]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $balance_buffer -load_pins [sta::find_pin $name/[[$input getMTerm] getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+    incr balance_count
+    incr moved
+  }
+
+  # Delay each block's clock pin until its boundary registers meet the target
+  foreach entry $block_pins {
+    lassign $entry name iterm insertion
+    set arrival [clock_arrival [sta::find_pin $name/clk]]
+    set wanted [expr {$target - $insertion}]
+    puts [format "balance round %d: %s clock pin at %.1f ps, wanted %.1f ps" $round $name $arrival $wanted]
+    if {$arrival >= $wanted - $balance_step} {
+      continue
+    }
+    lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] x y
+    insert_buffer -buffer_cell $balance_buffer -load_pins [sta::find_pin $name/clk] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+    incr balance_count
+    incr moved
+  }
+  puts [format "balance round %d: target %.1f ps over %d boundary registers, %d leaves, %d delayed, %d late" \
+    $round $target $target_count [dict size $leaves] $moved $late]
+  if {$moved == 0} {
+    break
+  }
+}
+puts "balance: $balance_count buffers inserted"
