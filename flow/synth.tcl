@@ -31,6 +31,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Map each array element to its own register, as the RTL names it
+# Left to synth, Yosys merges the elements of an array written at once into wide words and folds a
+# registered case table into a ROM, so the flops would lose the names that the RTL comparison matches.
+yosys proc -norom
+memory_collect
+memory_map
+
 # Count clock gates before mapping
 proc count_cells {pattern} {
   set text [tee -q -s result.string select -count t:$pattern]

@@ -12,11 +12,11 @@ module reciprocal (
   // Divide 2**39 by the significand, one quotient bit a cycle
   logic [4:0]  count;
   logic [24:0] remainder;
-  logic [23:0] divisor;
+  logic [22:0] divisor;
   logic [25:0] difference;
   logic        quotient_bit;
 
-  assign difference   = {1'b0, remainder} - {2'd0, divisor};
+  assign difference   = {1'b0, remainder} - {3'b001, divisor};
   assign quotient_bit = !difference[25];
 
   always_ff @(posedge clk) begin
@@ -35,7 +35,7 @@ module reciprocal (
   always_ff @(posedge clk) begin
     if (start) begin
       remainder    <= 25'h0800000;
-      divisor      <= {1'b1, sum[22:0]};
+      divisor      <= sum[22:0];
       sum_exponent <= sum[30:23];
       quotient     <= 17'd0;
     end

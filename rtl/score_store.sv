@@ -101,9 +101,6 @@ module score_store (
     end
   end
 
-  // Check that the passes never overlap: they share the logit pipeline
-  assert property (@(posedge clk) disable iff (rst) !(sl_valid && lookup_1));
-
   // Feed the logit pipeline: new scores in the score pass, stored ones in the value pass
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -143,5 +140,18 @@ module score_store (
       weight_shift    <= shift;
     end
   end
+
+  // Note the first reset
+  // The registers, the reset register among them, hold power-up values until
+  // the first reset arrives, so the check below waits for this flag. It is
+  // two-state because a two-state variable starts at zero in every simulator.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || rst;
+  end
+
+  // Check that the passes never overlap: they share the logit pipeline
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(sl_valid && lookup_1));
 
 endmodule
