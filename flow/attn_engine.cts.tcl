@@ -39,13 +39,13 @@ report_corners "tree"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
 # Repair setup, then hold with margin, at both corners
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_repair_options
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILIZATION)
 
 # Legalize the new cells, then repair the setup that legalizing cost
 detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_repair_options
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement -verbose

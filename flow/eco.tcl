@@ -50,7 +50,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set nets_before [llength [$block getNets]]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_repair_options
 detailed_placement -max_displacement {200 40}
 foreach inst $routed_cells {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

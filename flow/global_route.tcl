@@ -35,8 +35,11 @@ set incremental $::env(INCREMENTAL_ROUTE)
 if {$incremental} {
   global_route -start_incremental -allow_congestion
 }
+# Mission mode holds scan enable constant, which repair_design skips, so the case is lifted while its tree is repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_repair_options
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement -max_displacement {1500 300}
 check_placement -verbose

@@ -47,6 +47,10 @@ if {[file extension $input] eq ".v"} {
   read_db $input
 }
 
+# Keep setup repair from unbuffering at the top, where it took out the spine repeaters
+# and left scan inputs driving a tile's pin across the die (-353 ps).
+set setup_repair_options [expr {[llength $blocks] ? "-skip_buffer_removal" : ""}]
+
 # Keep the repair tools off the barred cells
 foreach pattern $kit_dont_use {
   set_dont_use [get_lib_cells -quiet */$pattern]

@@ -88,7 +88,7 @@ repair_design -max_wire_length 150
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_repair_options
 
 # Report the repaired estimate
 estimate_parasitics -placement
