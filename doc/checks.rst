@@ -134,3 +134,7 @@ Other checks
      - no control output unknown after reset, in Icarus
    * - ``make latency``
      - 8 cycles of bank access on all 20 source-tile pairs
+   * - ``make -C tests/unit/score_overlap run``
+     - the score store's overlap assertion silent on clean traffic from zero,
+       all-ones and random power-up values, and firing on every overlap that
+       ``fault`` injects after reset

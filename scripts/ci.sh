@@ -63,6 +63,10 @@ step bank-latency-fault make -C tests/bank_latency fault
 step reset-x make -C tests/reset_x run
 step reset-x-fault make -C tests/reset_x fault
 
+# Overlap assertion of the score store, and its firing on injected overlaps
+step score-overlap make -C tests/unit/score_overlap run
+step score-overlap-fault make -C tests/unit/score_overlap fault
+
 # Collect the tile flow
 if wait "$flow_pid"; then
   passed=$((passed + 1))
