@@ -25,11 +25,10 @@ attn_engine_CTS_SCRIPT := flow/attn_engine.cts.tcl
 attn_engine_CTS_INPUTS := flow/balance_clock.tcl flow/boundary.tcl
 
 # Whether the ECO stage repairs the routed level
-# The tile's ECO router reworked the regions of its 9,918 markers in its first iteration, grew past 36 GB in 55 minutes and
-# was stopped by the machine, so the tile goes to fill unrepaired until its routing is clean.
+# The tile is repaired on its extracted routes, once the router has left it clean.
 # The top's hold misses (-168 ps at SS on the routed top) come from its clock tree's 460 ps of skew between registers, and
-# its hold repair inserted delay cells for over an hour without ending, so the top goes to fill unrepaired too until its tree is rebuilt.
-bank_tile_ECO_REPAIR := 0
+# its hold repair inserted delay cells for over an hour without ending, so the top goes to fill unrepaired until its balanced tree is through a routed run.
+bank_tile_ECO_REPAIR := 1
 attn_engine_ECO_REPAIR := 0
 
 # Whether global routing after repair reroutes only the changed nets
