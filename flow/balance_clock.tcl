@@ -7,8 +7,8 @@ source flow/boundary.tcl
 # needs the boundary registers of both levels within about 20 ps (design review R11). Each round measures the
 # arrivals at SS, then delays each early leaf cluster, and each tile pin whose port registers come early, by one buffer.
 
-set balance_buffer [get_lib_cells */BUFx4_ASAP7_75t_L]
-set upsize_buffer [get_lib_cells */BUFx12f_ASAP7_75t_L]
+set balance_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+set upsize_buffer [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0]
 set balance_tolerance 10.0
 set balance_step 18.0
 set balance_rounds 8
