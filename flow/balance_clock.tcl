@@ -69,8 +69,10 @@ foreach entry $block_pins {
 }
 puts "balance: [dict size $::boundary] registers meet the blocks' pins"
 
+# Estimate once: the inserted buffers' nets are then estimated as they change
+# A second full estimate in the tree's session stops with EST-0104.
+estimate_parasitics -placement
 for {set round 1} {$round <= $balance_rounds} {incr round} {
-  estimate_parasitics -placement
   sta::find_timing 1
 
   # Group the core registers by the cell that drives their clock pins
