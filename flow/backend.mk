@@ -17,10 +17,12 @@ attn_engine_TOP_LAYER := M7
 ROUTE_END_ITERATION ?= 19
 ECO_ROUTE_END_ITERATION ?= 0
 
-# Tree script of each level, with the files it sources
-# The top balances its tree against the tiles' port registers after the builder is done.
+# Tree stage of each level, with its input and the files that its script sources
+# The top builds its tree in a stage of its own, then balances it against the tiles' port registers and repairs.
+bank_tile_CTS_INPUT := 3_4_detail_place.odb
 bank_tile_CTS_SCRIPT := flow/cts.tcl
 bank_tile_CTS_INPUTS :=
+attn_engine_CTS_INPUT := 4_0_tree.odb
 attn_engine_CTS_SCRIPT := flow/attn_engine.cts.tcl
 attn_engine_CTS_INPUTS := flow/balance_clock.tcl flow/boundary.tcl
 
@@ -43,7 +45,7 @@ define backend_rules
 .PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
 
 # Clock tree, then setup and hold repair at SS and FF
-$$(eval $$(call openroad_stage,$(1),4_1_cts,3_4_detail_place.odb,$$($(1)_CTS_SCRIPT),$(BACKEND_COMMON) $$($(1)_CTS_INPUTS),MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
+$$(eval $$(call openroad_stage,$(1),4_1_cts,$$($(1)_CTS_INPUT),$$($(1)_CTS_SCRIPT),$(BACKEND_COMMON) $$($(1)_CTS_INPUTS),MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
 $(1)-cts: $(1)-4_1_cts
 
 # Global routing, with repair on its parasitics
@@ -83,3 +85,6 @@ attn_engine_BLOCK_LEF := $(FLOW_BUILD)/bank_tile/abstract/bank_tile.lef
 
 $(eval $(call backend_rules,bank_tile))
 $(eval $(call backend_rules,attn_engine))
+
+# The top's tree, ahead of its balancing and repair
+$(eval $(call openroad_stage,attn_engine,4_0_tree,3_4_detail_place.odb,flow/attn_engine.tree.tcl,$(BACKEND_COMMON),,timing))

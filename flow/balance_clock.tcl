@@ -6,9 +6,9 @@ source flow/boundary.tcl
 # top's leaf clusters spread over 150 ps at SS. Boundary paths between the levels are 20 to 40 um long, so their hold
 # needs the boundary registers of both levels within about 20 ps (design review R11). Each round measures the
 # arrivals at SS, then delays each early leaf cluster, and each tile pin whose port registers come early, by one buffer.
+# Cells are only inserted here: a cell resized outside the repair commands leaves the estimate stale (EST-0104).
 
 set balance_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
-set upsize_buffer [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0]
 set balance_tolerance 10.0
 set balance_step 18.0
 set balance_rounds 8
@@ -69,9 +69,7 @@ foreach entry $block_pins {
 }
 puts "balance: [dict size $::boundary] registers meet the blocks' pins"
 
-# Estimate once: the inserted buffers' nets are then estimated as they change
-# A second full estimate in the tree's session stops with EST-0104.
-estimate_parasitics -placement
+# Each round times the parasitics that the caller estimated, updated as buffers go in
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   sta::find_timing 1
 
@@ -96,12 +94,12 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     error "no register of this level meets a block's pins"
   }
 
-  # Fix the target in the first round, at the third quartile of the boundary registers' arrivals
-  # The late quarter sits on long leaf wires in the channels beside the tiles, which delay cells cannot shorten.
+  # Fix the target in the first round, at the 90th percentile of the boundary registers' arrivals
+  # Leaves later than that sit on long wires in the channels beside the tiles, which no inserted buffer shortens.
   # Later rounds would chase their own delays upward.
   if {$round == 1} {
     set sorted [lsort -real $boundary_arrivals]
-    set target [lindex $sorted [expr {int(0.75 * ($target_count - 1))}]]
+    set target [lindex $sorted [expr {int(0.9 * ($target_count - 1))}]]
   }
 
   # Delay each leaf cluster that arrives early, by a buffer ahead of its driver
@@ -111,11 +109,6 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     if {$mean > $target + $balance_tolerance} {
       incr late
-      set driver [$block findInst $name]
-      if {$round == 1 && ([string match BUFx4* [[$driver getMaster] getName]] || [string match BUFx8_* [[$driver getMaster] getName]])} {
-        replace_cell [sta::find_instance $name] $upsize_buffer
-        incr moved
-      }
       continue
     }
     if {$mean >= $target - $balance_step} {
