@@ -13,9 +13,9 @@ attn_engine_TOP_LAYER := M7
 # Last detailed-routing iteration of each routing stage, counted from 0 (empty: the router's own limit of 64 iterations)
 # Iterations 0 to 2 rework every region (33 to 36 minutes each for the tile on eight threads); from iteration 3 on the router
 # reworks only the regions with markers, so a clean level ends early. Twenty iterations leave a stalled region to the report.
-# The ECO's router runs iteration 0 alone, which routes the changed nets; a further iteration reworks every old marker's region.
+# The ECO's router routes the changed nets in iteration 0, and reworks the regions of its markers in the rest.
 ROUTE_END_ITERATION ?= 19
-ECO_ROUTE_END_ITERATION ?= 0
+ECO_ROUTE_END_ITERATION ?= 9
 
 # Tree stage of each level, with its input and the files that its script sources
 # The top builds its tree in a stage of its own, then balances it against the tiles' port registers and repairs.
