@@ -27,10 +27,12 @@ attn_engine_CTS_SCRIPT := flow/attn_engine.cts.tcl
 attn_engine_CTS_INPUTS := flow/balance_clock.tcl flow/boundary.tcl
 
 # Whether the ECO stage repairs the routed level
-# The tile is repaired on its extracted routes, once the router has left it clean.
+# The tile's ECO on its clean routes added 1,039 hold cells, reported no wire of a changed net to drop, and its router
+# then counted 1.2 million markers in iteration 0 and passed 31 GB, so it was stopped: the tile goes to fill unrepaired
+# until the ECO's rerouting of changed nets is mended.
 # The top's hold misses (-168 ps at SS on the routed top) come from its clock tree's 460 ps of skew between registers, and
 # its hold repair inserted delay cells for over an hour without ending, so the top goes to fill unrepaired until its balanced tree is through a routed run.
-bank_tile_ECO_REPAIR := 1
+bank_tile_ECO_REPAIR := 0
 attn_engine_ECO_REPAIR := 0
 
 # Whether global routing after repair reroutes only the changed nets
