@@ -140,6 +140,16 @@ them.
      - 0
      - 2,823 router markers
      - 199,272 die
+   * - ``07_clean_tile_route``
+     - ``167157b`` to routing, ``aeb7023`` after
+     - ``bank_tile``
+     - GDS; ``signoff run`` started
+     - +60.3 (flow, extracted, SS)
+     - 0
+     - -60.9 SS, -43.4 FF (flow, with shift paths)
+     - 0
+     - 0 router markers after 10 iterations
+     - 40,626 die, 55% used
 
 Records
 -------
@@ -154,6 +164,9 @@ Records
   GDS, and the top's clock tree.
 * ``06_first_signoff.rst``: both levels routed, filled and streamed to
   GDS, their first sign-off runs, and flat timing across them.
+* ``07_clean_tile_route.rst``: the tile routed clean with register names
+  kept through synthesis, the RTL changes after freeze, and the top's
+  tree balanced against the tiles' port registers.
 
 ``signoff.csv`` holds the figures of each level's last complete sign-off
 run on a layout that ``make`` builds; ``signoff run --record`` writes it

@@ -18,43 +18,45 @@ the east end, and the logic band below.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared on the RTL of
-commit `ef8bb7c`, which has not changed since, and the outline is fixed:
-a tile of 233.28 x 174.15 um (53.1% placed) and a die of 510.56 x 390.30
-um (199,272 um2).
+The design is **not signed off**. RTL freeze was declared on the RTL of
+commit `ef8bb7c`; `528efac` changed it twice, each for a failing sign-off
+check (`runs/07_clean_tile_route.rst`): the reciprocal no longer keeps a
+divisor bit that is always 1 (`rtl`), and the score store's overlap
+assertion waits for the first reset (`gatesim` of the top). The outline
+is fixed: a tile of 233.28 x 174.15 um and a die of 510.56 x 390.30 um
+(199,272 um2).
 
-Both levels have been routed, filled and streamed to GDS once, and the
-sign-off tool has run on each (`runs/06_first_signoff.rst`). Its verdict
-is FAIL on both; `signoff/pending` lists every open item with its figure.
+The tile has been built again from synthesis with register names kept
+through synthesis, the free strip at its pin edge and the router left to
+converge: detailed routing ended with no marker after 10 iterations, and
+the tile is filled and streamed to GDS. Its sign-off run on that layout
+was still running at this commit; the checks finished so far (lock,
+design, size, placement, structure, grid, crossings, LVS, equivalence)
+pass, apart from pending rows that nothing fails any more. The top's
+clock tree now comes with a balancing step against the tiles' port
+registers; on a scratch top it took hold repair from not ending to
+ending with +8 ps at FF. The top was being rebuilt against the routed
+tile's views at this commit.
+
 What is open:
 
-- Routing. The tile's router left 9,918 markers after three iterations,
-  about 7,800 of them at the east pin edge, which sign-off sees as DRC
-  errors and 358 LVS shorts there; the top left 2,823. Commit `bbf5fc4`
-  keeps the tile's logic band free of cells along that edge.
-- Timing. The tile misses setup by 20 ps (8 endpoints) and hold by 2.5 ps
-  (1 endpoint). The top's clock tree is not balanced against the tiles':
-  sign-off finds hold misses of up to 196 ps from tile outputs into the
-  crossbar and a port skew of 129 ps, and flat timing finds up to 199 ps
-  between the levels' boundary registers against the 20 ps budget of
-  design review finding R11. The scan input that crosses the die into
-  `u_tile3` misses setup by 353 ps unbuffered.
-- The top's gate-level runs stop at the first clock edge on an assertion
-  inside the tile RTL, and the tile's netlist does not yet match its RTL
-  on 810 registers (`rtl`).
-- The top of this run was placed against the tile's clock-tree views, not
-  the routed tile's, so it is not the top that `make` builds.
-- The top's routing, DRC, LVS and mutant checks have no result: the
-  machine stopped them twice when they ran beside another route, at 34.6
-  and 24.7 GB.
-- The tile's static IR drop is 0.507% against 0.5%; the top's is 1.30%
-  against 1.5%.
-
-What passes: at both levels the bench, coverage, equivalence of the final
-netlist with synthesis, crossings, placement, grid, antenna, power,
-parasitics, corners, SDC, constraints and exceptions; at the tile also
-mutants, gate-level simulation and clocks; the scan shift through all 20
-chains of the routed top and its tiles.
+- The tile's ECO. Its hold repair on the routed tile went in, but the
+  following route counted 1.2 million markers and was stopped, so the
+  tile is filled unrepaired. The flow's own timing of the routed tile
+  shows SS setup +60 ps and hold -61 ps at SS (with shift paths, which
+  the flow times at the functional period).
+- Every figure of the top in the table below is from the previous run
+  (`runs/06_first_signoff.rst`), whose top was placed against older tile
+  views with an unbalanced tree, a scan input across the die unbuffered
+  and an unrepaired scan-enable tree; the fixes are in the flow but not
+  yet through a routed top.
+- The top's routing, DRC and LVS checks have no result yet, and the
+  boundary skew between the levels (design review R11) is measured only
+  on the previous top.
+- Static IR drop of the tile was 0.507% against 0.5% on the previous
+  tile.
+- Cell counts stay 2.5 times the plan, and CI takes about 33 minutes
+  against 20.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -64,11 +66,11 @@ chains of the routed top and its tiles.
 | Core clock at sign-off, top: setup / hold | no violation | -353 ps (scan input into `u_tile3`) / -196 ps (786 endpoints) | `runs/06_first_signoff.rst` |
 | Flat timing of both levels, SS setup / hold | no violation | -377 ps / -66 ps | `runs/06_first_signoff.rst` |
 | Skew between the levels' boundary registers (R11) | 20 ps | 199 ps at SS, 149 ps at FF | `runs/06_first_signoff.rst` |
-| Global route overflow, tile / top | 0 | 2 / 0 | `runs/04_freeze_outline.rst` |
-| Router markers after three iterations, tile / top | 0 | 9,918 / 2,823 | `runs/06_first_signoff.rst` |
+| Global route overflow, tile / top | 0 | 0 / 0 | `runs/07_clean_tile_route.rst` (tile), `runs/04_freeze_outline.rst` (top) |
+| Router markers, tile / top | 0 | 0 after 10 iterations / 2,823 after 3 | `runs/07_clean_tile_route.rst`, `runs/06_first_signoff.rst` |
 | Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | bench `test=workload` |
 | Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair | `make latency` |
-| Tile cells (ceiling 1.5 x 50,000) | 75,000 | 61,840 after synthesis (plan 25,000) | `runs/01_trial_synthesis.rst` |
+| Tile cells (ceiling 1.5 x 50,000) | 75,000 | 61,570 after synthesis (plan 25,000) | `runs/07_clean_tile_route.rst` |
 | Top cells (ceiling 1.5 x 30,000) | 45,000 | 18,812 after synthesis (plan 15,000) | `runs/01_trial_synthesis.rst` |
 | Block cells against the plan | 1.5 x 115,000 | 288,819 placed (2.5 times, open) | `make targets` on the freeze placement |
 | Bench coverage, lines and branches | 90% | 98% / 97% | `signoff --only coverage` |
@@ -78,18 +80,16 @@ chains of the routed top and its tiles.
 | SLVT share over all levels | 25% of cells | 7.5% (placed) | `make targets` on the freeze placement |
 | Scan chains shift end to end | every chain | 20 of 20 on the routed top with the routed tile's 4 | `make scan-shift` (`STAGE=6_final`) |
 | Static IR drop, top / tile | 1.5% / 0.5% | 1.30% / 0.507% | `runs/06_first_signoff.rst` |
-| DRC and LVS, tile | clean | DRC errors and 358 shorts at the pin edge | `runs/06_first_signoff.rst` |
+| DRC and LVS, tile | clean | LVS passes on the routed tile of run 07; DRC still running at this commit | `runs/07_clean_tile_route.rst` |
 | CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 17 of 17 steps pass, 33 minutes beside other runs (tile flow through placement 29 minutes, beside the simulations) | `make ci` |
 
 Each figure comes from the run named beside it. The placed and
-global-route figures are from the freeze runs of commits `51b382c` to
-`85ce010`; the routed, sign-off and flat-timing figures from
-`runs/06_first_signoff.rst`, whose layouts were made with the flow of
-`6089eec` (the fixes of `bbf5fc4` and `ce889a8` came from its reports and
-have not been through a layout yet); the bench, coverage and mutant
-figures from the RTL of `ef8bb7c`; and the CI figure from a fresh clone of
-`ce889a8` (later commits change the run records, the pending list and
-the flat-timing report, which CI does not run).
+global-route figures of the top are from the freeze runs of commits
+`51b382c` to `85ce010`; the top's routed, sign-off and flat-timing figures
+from `runs/06_first_signoff.rst` (flow of `6089eec`); the tile's route
+from `runs/07_clean_tile_route.rst` (flow of `167157b` to detailed
+routing, `aeb7023` after it); the bench, coverage and mutant figures from
+the RTL of `ef8bb7c`; and the CI figure from a fresh clone of `ce889a8`.
 
 ## Using it
 
@@ -101,7 +101,7 @@ off).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, case check, lane-count check, unit benches, bench, coverage and mutants through `signoff`, bank latency test and its fault, tile flow through global placement with the floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command: model tests, case check, lane-count check, unit benches, bench, coverage and mutants through `signoff`, bank latency test, reset and overlap-assertion tests and their faults, tile flow through global placement with the floorplan check, and `signoff --early` on both levels |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | the top-level bench through `signoff` |
 | `make latency` | the bank latency table |
