@@ -174,8 +174,8 @@ estimate stale, so that the next inserted buffer stopped with
 Sign-off of the tile, partial
 -----------------------------
 
-``make signoff-tile THREADS=4`` ran on this tile's GDS and database. The
-session ended before the run did, so it is not recorded in
+``make signoff-tile THREADS=4`` ran on this tile's GDS and database. It
+had not finished when this record was written, so it is not recorded in
 ``signoff.csv``. The checks that had finished, after 39 minutes:
 
 .. list-table::
@@ -205,14 +205,14 @@ session ended before the run did, so it is not recorded in
      - pass
      - pass
 
-Not reached before the end: drc, ir, power, gatesim, mutants, clocks,
+Not finished by then: drc, ir, power, gatesim, mutants, clocks,
 sdc, constrained, exceptions and the project checks. The flow's
 extracted timing showed +60.3 ps of setup where sign-off shows -54.1 ps;
 that gap (sign-off's 5% OCV and its own extraction) has to be closed in
 the flow's margins or by the ECO.
 
 The top, built again against this tile's views (insertion 213.0 ps),
-had passed its tree and balancing when the session ended: 628 balancing
+had passed its tree and balancing when this record was written: 628 balancing
 buffers, the tile pins at 326 to 339 ps against 344 ps wanted, 36 of 878
 leaf clusters more than 10 ps late, and after repair SS setup +2.1 ps,
 SS hold +21.4 ps and FF hold +7.1 ps. Its global route was running.
