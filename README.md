@@ -30,13 +30,16 @@ The tile has been built again from synthesis with register names kept
 through synthesis, the free strip at its pin edge and the router left to
 converge: detailed routing ended with no marker after 10 iterations, and
 the tile is filled and streamed to GDS. Its sign-off run on that layout
-was still running at this commit; the checks finished so far (lock,
-design, size, placement, structure, grid, crossings, LVS, equivalence)
-pass, apart from pending rows that nothing fails any more. The top's
+had not finished at this commit. Of the checks that had, rtl (every
+register proved), structure, macros, routing, LVS and electrical now
+pass where they failed before, with lock, design, size, placement, grid,
+crossings, equivalence, parasitics, corners, coverage and bench; slack
+misses setup by 54 ps on 9 endpoints and hold by 0.1 ps on one. The top's
 clock tree now comes with a balancing step against the tiles' port
 registers; on a scratch top it took hold repair from not ending to
 ending with +8 ps at FF. The top was being rebuilt against the routed
-tile's views at this commit.
+tile's views at this commit: after its balanced tree and repair, SS
+setup +2.1 ps, FF hold +7.1 ps.
 
 What is open:
 
