@@ -215,4 +215,6 @@ The top, built again against this tile's views (insertion 213.0 ps),
 had passed its tree and balancing when this record was written: 628 balancing
 buffers, the tile pins at 326 to 339 ps against 344 ps wanted, 36 of 878
 leaf clusters more than 10 ps late, and after repair SS setup +2.1 ps,
-SS hold +21.4 ps and FF hold +7.1 ps. Its global route was running.
+SS hold +21.4 ps and FF hold +7.1 ps. Its global route had no overflow,
+and after repair on it SS setup was -3.4 ps and FF hold -2.7 ps; detailed
+routing had not started.

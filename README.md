@@ -39,7 +39,8 @@ clock tree now comes with a balancing step against the tiles' port
 registers; on a scratch top it took hold repair from not ending to
 ending with +8 ps at FF. The top was being rebuilt against the routed
 tile's views at this commit: after its balanced tree and repair, SS
-setup +2.1 ps, FF hold +7.1 ps.
+setup +2.1 ps and FF hold +7.1 ps, and after global routing and repair
+-3.4 ps and -2.7 ps.
 
 What is open:
 
