@@ -6,9 +6,12 @@ set ::clock_tree_built [expr {$::env(ABSTRACT_STAGE) ne "3_4_detail_place"}]
 source flow/load.tcl
 file mkdir $out_dir/abstract
 
-# Time a routed block on extracted parasitics, a placed one on estimates
-if {[string match 6_* $::env(ABSTRACT_STAGE)]} {
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+# Time a routed block from the SPEF of its own extraction (flow/extract.tcl says why), a placed one on estimates
+# The LEF needs no timing.
+if {$::env(VIEW) ne "lib"} {
+} elseif {[string match 6_* $::env(ABSTRACT_STAGE)]} {
+  source flow/extract.tcl
+  routed_parasitics $::env(INPUT) $out_dir/abstract/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

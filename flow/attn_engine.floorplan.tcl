@@ -61,15 +61,29 @@ foreach tile $tiles {
   puts "placed $name at ($x, [ord::dbu_to_microns [expr {[ord::microns_to_dbu $y] + $shift}]]) $orientation"
 }
 
-# Stack the sink macros at the spine's south end against its east side, pins facing west
-# This leaves 27.28 um of the 44 um spine open beside them for the crossbar's nets.
+# Find the highest signal pin of the tile, as drawn at R0
+set tile_pin_top 0
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set tile_pin_top [expr {max($tile_pin_top, [$box yMax])}]
+    }
+  }
+}
+set tile_pin_top [ord::dbu_to_microns $tile_pin_top]
+
+# Place one sink macro at the spine's south end and the other just above the north tiles' pins, both against the spine's east side with pins facing west
+# Each leaves 27.28 um of the 44 um spine open beside it for the crossbar's nets, and neither covers a tile's pins. Stacked at
+# the south end, the upper macro covered the south-east tile's pins from 64 to 84 um, where the router left 1,166 markers.
 set sink_width 16.72
-set sink_height 42.0
 set sink_x [expr {$spine_east - $sink_width}]
-set y 0.0
-foreach sink $sinks {
+set sink_places [list 0.0 [expr {ceil($north_row + $tile_pin_top + 1.0)}]]
+foreach sink $sinks y $sink_places {
   place_macro -macro_name [$sink getName] -location [list $sink_x $y] -orientation R0
-  set y [expr {$y + $sink_height}]
+  puts "placed [$sink getName] at ($sink_x, $y) R0"
 }
 
 # Keep the plain channels between the tiles free of the top's cells

@@ -27,11 +27,13 @@ attn_engine_CTS_SCRIPT := flow/attn_engine.cts.tcl
 attn_engine_CTS_INPUTS := flow/balance_clock.tcl flow/boundary.tcl
 
 # Whether the ECO stage repairs the routed level
-# The tile's ECO on its clean routes added 1,039 hold cells, reported no wire of a changed net to drop, and its router
-# then counted 1.2 million markers in iteration 0 and passed 31 GB, so it was stopped: the tile goes to fill unrepaired
-# until the ECO's rerouting of changed nets is mended.
-# The top's hold misses (-168 ps at SS on the routed top) come from its clock tree's 460 ps of skew between registers, and
-# its hold repair inserted delay cells for over an hour without ending, so the top goes to fill unrepaired until its balanced tree is through a routed run.
+# The stage times the routed level from its own extraction (flow/extract.tcl), which gives sign-off's slack. On the tile of
+# runs/07 its setup sizing cleared the 9 failing endpoints and hold repair added 110 cells; the router then took 35 minutes
+# an iteration and stopped in the third with DRT-1231 (a pin without access point). The stage now also drops the wires on
+# the neighbours of every changed cell and routes again after DRT-1231; until that has been through a run, the tile goes to
+# fill unrepaired.
+# The top's hold misses come from its clock tree's skew, and its hold repair inserted delay cells for over an hour without
+# ending, so the top goes to fill unrepaired until its balanced tree is through a routed run.
 bank_tile_ECO_REPAIR := 0
 attn_engine_ECO_REPAIR := 0
 
@@ -58,10 +60,10 @@ $$(eval $$(call openroad_stage,$(1),5_2_detail_route,5_1_global_route.odb,flow/d
 $(1)-route: $(1)-5_2_detail_route
 
 # Setup and hold repair on the extracted routes, and routing of the changed nets
-$$(eval $$(call openroad_stage,$(1),5_3_eco,5_2_detail_route.odb,flow/eco.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_REPAIR=$$($(1)_ECO_REPAIR) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
+$$(eval $$(call openroad_stage,$(1),5_3_eco,5_2_detail_route.odb,flow/eco.tcl,$(BACKEND_COMMON) flow/extract.tcl,TOP_LAYER=$$($(1)_TOP_LAYER) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_REPAIR=$$($(1)_ECO_REPAIR) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
 
 # Fill, supply connections, final database and DEF
-$$(eval $$(call openroad_stage,$(1),6_final,5_3_eco.odb,flow/finish.tcl,$(BACKEND_COMMON),,timing))
+$$(eval $$(call openroad_stage,$(1),6_final,5_3_eco.odb,flow/finish.tcl,$(BACKEND_COMMON) flow/extract.tcl,,timing))
 $(FLOW_BUILD)/$(1)/6_final.def: $(FLOW_BUILD)/$(1)/6_final.odb
 $(1)-final: $(1)-6_final
 

@@ -19,9 +19,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the macros' M4 supply pins to the M5 straps above them
+# Join the macros' M4 supply pins to M5 straps at half the core's pitch over them, and those to the M6 straps
+# At the core's pitch alone, the tile of runs/07 dropped 0.508% (VDD) against 0.5% at the score buffer, whose 8.36 um got one
+# strap pair; the macro grid gives it three, and each bank memory six in place of three.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 # Build and check the grid
 pdngen

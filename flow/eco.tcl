@@ -2,22 +2,20 @@
 
 set ::clock_tree_built 1
 source flow/corners.tcl
+source flow/extract.tcl
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# With ECO_REPAIR = 0 the stage keeps the routed database as it is, and only reports its timing
-# The database is written before extraction, which drops the router's patches.
+# Time the routed wires from their SPEF, extracted in a session of its own (flow/extract.tcl says why)
+routed_parasitics $::env(INPUT) $out_dir/parasitics/5_2_detail_route.spef
+report_corners "routed"
+
+# With ECO_REPAIR = 0 the stage keeps the routed database as it is
 if {!$::env(ECO_REPAIR)} {
   puts "eco: repair left out for $design"
   write_db $::env(OUTPUT)
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  report_corners "routed"
   exit
 }
-
-# Time the routed wires
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-report_corners "routed"
 
 # Note each net's pins with their cells' masters and places
 proc net_pins {net} {
@@ -44,13 +42,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair hold, then setup, on the extracted parasitics
+# Repair setup, then hold, on the routed parasitics
+# Setup repair only sizes and swaps pins and threshold voltages here: rebuffering and unbuffering build their trees from the
+# global routes, which no longer match the routed nets (RSZ-0074 on the tile: a route to 2 of a net's 10 pins). Run after
+# hold repair, it stopped on that error at a net that hold repair had split, so it runs first.
 # The hold cells are free here as in the clock-tree stage.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set nets_before [llength [$block getNets]]
 global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_repair_options
 detailed_placement -max_displacement {200 40}
 foreach inst $routed_cells {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -60,28 +61,132 @@ foreach inst $routed_cells {
 global_connect
 
 # Drop the wires of every net whose pins, cells or places changed, and route those nets again
-set rerouted 0
+# The database already drops the wire of a net when a pin joins or leaves it, so most changed nets have none left here.
+set dropped 0
+set unrouted 0
+set changed_cells {}
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || ![dict exists $pins_before [$net getName]]} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[net_pins $net] ne [dict get $pins_before [$net getName]]} {
+  set wire [$net getWire]
+  set changed [expr {![dict exists $pins_before [$net getName]] || [net_pins $net] ne [dict get $pins_before [$net getName]]}]
+  if {$changed || $wire eq "NULL"} {
+    foreach iterm [$net getITerms] {
+      dict set changed_cells [[$iterm getInst] getName] 1
+    }
+  }
+  if {$wire eq "NULL"} {
+    incr unrouted
+    continue
+  }
+  if {$changed} {
     odb::dbWire_destroy $wire
-    incr rerouted
+    incr dropped
+    incr unrouted
   }
 }
+
+# Drop the wires of the nets on the cells that abut a new, resized or moved cell too
+# Their pins' access points were chosen beside the old neighbours; kept, the router stopped on them with DRT-1231 (a pin
+# without access point) in its third iteration on the tile, after 89 minutes.
+proc drop_net_wire {net} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+# Cells by row and 2 um bin, to find each changed cell's neighbours
+set bin 2000
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    dict lappend bins "[$box yMin],$x" $inst
+  }
+}
+set neighbours 0
+foreach name [dict keys $changed_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key_y [$box yMin]
+  for {set x [expr {([$box xMin] - 1) / $bin}]} {$x <= ([$box xMax] + 1) / $bin} {incr x} {
+    if {![dict exists $bins "$key_y,$x"]} {
+      continue
+    }
+    foreach other [dict get $bins "$key_y,$x"] {
+      set obox [$other getBBox]
+      if {[$obox xMax] < [$box xMin] - 1 || [$obox xMin] > [$box xMax] + 1} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [drop_net_wire $net]} {
+          incr neighbours
+          incr unrouted
+        }
+      }
+    }
+  }
+}
+puts "eco: [dict size $changed_cells] changed cells; wires of $neighbours nets on them and their neighbours dropped"
+
+# Route the unrouted nets; where the router stops on a pin without access point (DRT-1231), drop that pin's net too and route
+# again, up to three times. The pins are read from the stage's log.
+proc access_failures {log start} {
+  set pins {}
+  set f [open $log r]
+  seek $f $start
+  while {[gets $f line] >= 0} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $f
+  return [lsort -unique $pins]
+}
 global_route -end_incremental -allow_congestion
-puts "eco: [expr {[llength [$block getNets]] - $nets_before}] nets added, $rerouted wires dropped"
+puts "eco: [expr {[llength [$block getNets]] - $nets_before}] nets added, $dropped more wires dropped, $unrouted nets to route"
 # The router's last iteration is ECO_ROUTE_END_ITERATION, counted from 0 (empty: the router's own limit).
 # Iteration 0 routes the dropped nets; later iterations rework the regions around every marker, the routed level's old ones too.
 set route_limit {}
 if {$::env(ECO_ROUTE_END_ITERATION) ne ""} {
   set route_limit [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
 }
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$route_limit
+set log $::env(STAGE_LOG)
+for {set attempt 1} {1} {incr attempt} {
+  set start [file size $log]
+  if {![catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1 {*}$route_limit} message]} {
+    break
+  }
+  set pins [access_failures $log $start]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error "eco: detailed_route failed on attempt $attempt: $message"
+  }
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which is no connected pin of the block"
+    }
+    drop_net_wire [$iterm getNet]
+  }
+  puts "eco: attempt $attempt stopped on [llength $pins] pins without access point; their nets' wires dropped"
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+}
 
-# Write the result, then time it: extraction drops the router's patches
+# Write the result, then time it from its own extraction
 write_db $::env(OUTPUT)
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+routed_parasitics $::env(OUTPUT) $out_dir/parasitics/5_3_eco.spef
 report_corners "eco"

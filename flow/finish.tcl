@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/corners.tcl
+source flow/extract.tcl
 report_design_area
 
 # Fill every free site with plain fillers of each threshold voltage, since the placer matches a filler's implant to its neighbours'
@@ -14,12 +15,12 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# Write the database and the DEF before any extraction, which drops the router's patches
+# Write the database and the DEF
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
 
-# Time the routed level with extracted parasitics
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+# Time the routed level from its SPEF, extracted in a session of its own (flow/extract.tcl says why)
+routed_parasitics $::env(OUTPUT) $out_dir/parasitics/6_final.spef
 report_corners "final"
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -138,7 +138,7 @@ bank_tile_ABSTRACT := $(FLOW_BUILD)/bank_tile/abstract
 bank_tile_ABSTRACT_DB := $(bank_tile_OUT)/$(ABSTRACT_STAGE).odb
 bank_tile-abstract: $(attn_engine_BLOCK_VIEWS)
 $(bank_tile_ABSTRACT)/stamp: $(bank_tile_ABSTRACT_DB) FORCE
-	@$(STAMP) $@ "$(ABSTRACT_STAGE)" $(bank_tile_ABSTRACT_DB) flow/abstract.tcl $(bank_tile_TIMING_INPUTS)
+	@$(STAMP) $@ "$(ABSTRACT_STAGE)" $(bank_tile_ABSTRACT_DB) flow/abstract.tcl flow/extract.tcl $(bank_tile_TIMING_INPUTS)
 $(bank_tile_ABSTRACT)/bank_tile.lef: $(bank_tile_ABSTRACT)/stamp
 	@$(RUN) $(bank_tile_ABSTRACT)/lef.log env $(bank_tile_ENV) INPUT=$(bank_tile_ABSTRACT_DB) \
 	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW=lef $(OPENROAD) -exit flow/abstract.tcl

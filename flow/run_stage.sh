@@ -9,7 +9,7 @@ echo "$stage: started, log $log"
 start=$(date +%s)
 
 # Keep the tool's output in the log, and show its end on a failure
-if "$@" > "$log" 2>&1; then
+if STAGE_LOG="$log" "$@" > "$log" 2>&1; then
   echo "$stage: done in $(( $(date +%s) - start )) s"
 else
   tail -n 30 "$log"
