@@ -151,6 +151,27 @@ them.
      - 0 router markers after 10 iterations
      - 40,626 die, 55% used
 
+   * - ``08_routed_top_and_parasitics``
+     - ``ff24abd`` (tile of run 07)
+     - ``bank_tile``
+     - ``signoff run`` (FAIL on slack and ir)
+     - -54.1 (sign-off, func SS)
+     -
+     - -0.1 FF (sign-off)
+     - 0
+     - 0 (drc and lvs pass)
+     - 40,626 die
+   * - ``08_routed_top_and_parasitics``
+     - ``ff24abd``, against the views of run 07's tile
+     - ``attn_engine``
+     - GDS
+     - +151.5 (flow, in-session extraction, SS)
+     -
+     - -88.9 SS, -61.4 FF (flow)
+     - 0
+     - 1,175 router markers after 19 iterations
+     - 199,272 die, 85% of the core used
+
 Records
 -------
 
@@ -167,6 +188,9 @@ Records
 * ``07_clean_tile_route.rst``: the tile routed clean with register names
   kept through synthesis, the RTL changes after freeze, and the top's
   tree balanced against the tiles' port registers.
+* ``08_routed_top_and_parasitics.rst``: the tile's complete sign-off run,
+  the flow's parasitics against sign-off's, the ECO's router, and the
+  first routed top with the markers at its sink memory.
 
 ``signoff.csv`` holds the figures of each level's last complete sign-off
 run on a layout that ``make`` builds; ``signoff run --record`` writes it
