@@ -172,6 +172,27 @@ them.
      - 1,175 router markers after 19 iterations
      - 199,272 die, 85% of the core used
 
+   * - ``09_tile_grid_and_eco``
+     - ``c7c55b3``
+     - ``bank_tile``
+     - GDS and ``signoff run`` (FAIL on slack, clocks and electrical)
+     - -41.5 (sign-off, func SS)
+     -
+     - -2.1 FF (sign-off)
+     - 0
+     - 0 (drc and lvs pass)
+     - 40,626 die, 55% used
+   * - ``09_tile_grid_and_eco``, ECO
+     - ``c7c55b3`` with ``ECO_REPAIR`` = 1
+     - ``bank_tile``
+     - ECO routing (381 markers after 10 iterations)
+     - -12.6 (flow, own extraction, SS)
+     -
+     - +8.6 FF (flow)
+     -
+     - 381 router markers
+     - 40,626 die
+
 Records
 -------
 
@@ -191,6 +212,8 @@ Records
 * ``08_routed_top_and_parasitics.rst``: the tile's complete sign-off run,
   the flow's parasitics against sign-off's, the ECO's router, and the
   first routed top with the markers at its sink memory.
+* ``09_tile_grid_and_eco.rst``: the tile with the denser macro grid
+  (static IR passes), its sign-off run, and the ECO's router.
 
 ``signoff.csv`` holds the figures of each level's last complete sign-off
 run on a layout that ``make`` builds; ``signoff run --record`` writes it

@@ -26,39 +26,33 @@ assertion waits for the first reset (`gatesim` of the top). The outline
 is fixed: a tile of 233.28 x 174.15 um and a die of 510.56 x 390.30 um
 (199,272 um2).
 
-The tile has been built again from synthesis with register names kept
-through synthesis, the free strip at its pin edge and the router left to
-converge: detailed routing ended with no marker after 10 iterations, and
-the tile is filled and streamed to GDS. Its sign-off run on that layout
-had not finished at this commit. Of the checks that had, rtl (every
-register proved), structure, macros, routing, LVS and electrical now
-pass where they failed before, with lock, design, size, placement, grid,
-crossings, equivalence, parasitics, corners, coverage and bench; slack
-misses setup by 54 ps on 9 endpoints and hold by 0.1 ps on one. The top's
-clock tree now comes with a balancing step against the tiles' port
-registers; on a scratch top it took hold repair from not ending to
-ending with +8 ps at FF. The top was being rebuilt against the routed
-tile's views at this commit: after its balanced tree and repair, SS
-setup +2.1 ps and FF hold +7.1 ps, and after global routing and repair
--3.4 ps and -2.7 ps.
+The tile was built again from synthesis with M5 straps at half pitch
+over its memories (`runs/09_tile_grid_and_eco.rst`, flow of `c7c55b3`).
+It routed with no marker in 34 minutes and reached GDS, and its sign-off
+run ended `SIGNOFF FAIL` with 24 checks passed: static IR now passes at
+0.290%, as do DRC, LVS, routing, gate-level simulation, mutants, RTL and
+equivalence. The flow now times routed databases from a SPEF of their
+own extraction, which gives sign-off's slack, where the in-session
+extraction had read the tile 114 ps better
+(`runs/08_routed_top_and_parasitics.rst`).
 
 What is open:
 
-- The tile's ECO. Its hold repair on the routed tile went in, but the
-  following route counted 1.2 million markers and was stopped, so the
-  tile is filled unrepaired. The flow's own timing of the routed tile
-  shows SS setup +60 ps and hold -61 ps at SS (with shift paths, which
-  the flow times at the functional period).
-- Every figure of the top in the table below is from the previous run
-  (`runs/06_first_signoff.rst`), whose top was placed against older tile
-  views with an unbalanced tree, a scan input across the die unbuffered
-  and an unrepaired scan-enable tree; the fixes are in the flow but not
-  yet through a routed top.
-- The top's routing, DRC and LVS checks have no result yet, and the
-  boundary skew between the levels (design review R11) is measured only
-  on the previous top.
-- Static IR drop of the tile was 0.507% against 0.5% on the previous
-  tile.
+- Tile timing: func SS setup -41.5 ps over 8 endpoints (`read_index` to
+  `read_exp`) and FF hold -2.1 ps at one endpoint. The ECO on the routed
+  tile repairs both (-12.6 ps and +8.6 ps on its own extraction), but its
+  router stopped once on DRT-1231 and its second attempt stalled at 381
+  markers, so the tile goes to fill unrepaired.
+- Tile port skew 67.1 ps against 62.5 ps, and one pin at 325 ps against
+  the 320 ps slew limit, both new on this tile.
+- The top. Its first routed layout (`runs/08_routed_top_and_parasitics.rst`)
+  kept 1,175 router markers, 1,166 where a sink memory covered
+  `u_tile3`'s pins; `c7c55b3` moves both memories clear of the tiles'
+  pins. The top has not been routed with that floorplan, and has no
+  sign-off run on a layout that `make` builds. Every sign-off figure of
+  the top in the table below is from `runs/06_first_signoff.rst`.
+- Boundary skew between the levels (design review R11) is measured only
+  on the top of run 06.
 - Cell counts stay 2.5 times the plan, and CI takes about 33 minutes
   against 20.
 
@@ -66,33 +60,34 @@ What is open:
 | --- | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C, placed (before the tree) | WNS no worse than -62 ps | tile -22.2 ps, top +2.9 ps | `runs/04_freeze_outline.rst`, `runs/05_first_full_pass.rst` |
 | Core clock after the tile's tree and global route, SS setup / FF hold | no violation | -23.4 ps / +0.8 ps (global-route parasitics) | `runs/04_freeze_outline.rst` |
-| Core clock at sign-off, tile: setup / hold, both modes, SS to FF | no violation | -20.4 ps (8 endpoints) / -2.5 ps (1 endpoint) | `runs/06_first_signoff.rst` |
+| Core clock at sign-off, tile: setup / hold, both modes, SS to FF | no violation | -41.5 ps (8 endpoints) / -2.1 ps (1 endpoint) | `runs/09_tile_grid_and_eco.rst` |
 | Core clock at sign-off, top: setup / hold | no violation | -353 ps (scan input into `u_tile3`) / -196 ps (786 endpoints) | `runs/06_first_signoff.rst` |
 | Flat timing of both levels, SS setup / hold | no violation | -377 ps / -66 ps | `runs/06_first_signoff.rst` |
 | Skew between the levels' boundary registers (R11) | 20 ps | 199 ps at SS, 149 ps at FF | `runs/06_first_signoff.rst` |
 | Global route overflow, tile / top | 0 | 0 / 0 | `runs/07_clean_tile_route.rst` (tile), `runs/04_freeze_outline.rst` (top) |
-| Router markers, tile / top | 0 | 0 after 10 iterations / 2,823 after 3 | `runs/07_clean_tile_route.rst`, `runs/06_first_signoff.rst` |
+| Router markers, tile / top | 0 | 0 / 1,175 after 19 iterations | `runs/09_tile_grid_and_eco.rst`, `runs/08_routed_top_and_parasitics.rst` |
 | Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | bench `test=workload` |
 | Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair | `make latency` |
 | Tile cells (ceiling 1.5 x 50,000) | 75,000 | 61,570 after synthesis (plan 25,000) | `runs/07_clean_tile_route.rst` |
 | Top cells (ceiling 1.5 x 30,000) | 45,000 | 18,812 after synthesis (plan 15,000) | `runs/01_trial_synthesis.rst` |
 | Block cells against the plan | 1.5 x 115,000 | 288,819 placed (2.5 times, open) | `make targets` on the freeze placement |
 | Bench coverage, lines and branches | 90% | 98% / 97% | `signoff --only coverage` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 / 19 | `signoff --only mutants` |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 / 18 (86.7% / 90.0%) | tile sign-off run of `runs/09_tile_grid_and_eco.rst` |
 | Tile utilization at RTL freeze | 53% | 53.1% placed | `runs/04_freeze_outline.rst` |
 | Plain channels between tiles | 12 um | 11.98 um | `make targets` on the freeze placement |
 | SLVT share over all levels | 25% of cells | 7.5% (placed) | `make targets` on the freeze placement |
 | Scan chains shift end to end | every chain | 20 of 20 on the routed top with the routed tile's 4 | `make scan-shift` (`STAGE=6_final`) |
-| Static IR drop, top / tile | 1.5% / 0.5% | 1.30% / 0.507% | `runs/06_first_signoff.rst` |
-| DRC and LVS, tile | clean | LVS passes on the routed tile of run 07; DRC still running at this commit | `runs/07_clean_tile_route.rst` |
+| Static IR drop, top / tile | 1.5% / 0.5% | 1.30% / 0.290% | `runs/06_first_signoff.rst` (top), `runs/09_tile_grid_and_eco.rst` (tile) |
+| DRC and LVS, tile | clean | both pass | `runs/09_tile_grid_and_eco.rst` |
 | CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 17 of 17 steps pass, 33 minutes beside other runs (tile flow through placement 29 minutes, beside the simulations) | `make ci` |
 
 Each figure comes from the run named beside it. The placed and
 global-route figures of the top are from the freeze runs of commits
 `51b382c` to `85ce010`; the top's routed, sign-off and flat-timing figures
-from `runs/06_first_signoff.rst` (flow of `6089eec`); the tile's route
-from `runs/07_clean_tile_route.rst` (flow of `167157b` to detailed
-routing, `aeb7023` after it); the bench, coverage and mutant figures from
+from `runs/06_first_signoff.rst` (flow of `6089eec`); the top's router
+markers from `runs/08_routed_top_and_parasitics.rst` (flow of `ff24abd`);
+the tile's route, sign-off, IR, DRC and LVS from
+`runs/09_tile_grid_and_eco.rst` (flow of `c7c55b3`); the bench, coverage and mutant figures from
 the RTL of `ef8bb7c`; and the CI figure from a fresh clone of `ce889a8`.
 
 ## Using it
