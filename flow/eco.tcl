@@ -143,7 +143,8 @@ foreach name [dict keys $changed_cells] {
 puts "eco: [dict size $changed_cells] changed cells; wires of $neighbours nets on them and their neighbours dropped"
 
 # Route the unrouted nets; where the router stops on a pin without access point (DRT-1231), drop that pin's net too and route
-# again, up to three times. The pins are read from the stage's log.
+# again, up to three times, on the same guides. The pins are read from the stage's log. With a second incremental global route
+# between attempts, the tile's second attempt began with 26,561 markers and stalled at 381.
 proc access_failures {log start} {
   set pins {}
   set f [open $log r]
@@ -182,8 +183,6 @@ for {set attempt 1} {1} {incr attempt} {
     drop_net_wire [$iterm getNet]
   }
   puts "eco: attempt $attempt stopped on [llength $pins] pins without access point; their nets' wires dropped"
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion
 }
 
 # Write the result, then time it from its own extraction
