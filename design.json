@@ -80,7 +80,8 @@
       "+test=clear",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=rounding"
     ]
   },
   "spec": "doc/plan.rst",

@@ -925,10 +925,128 @@ def case_registers():
     return writer.finish()
 
 
+# Case: rounding ties and the accumulator's top bits
+
+PROBE_ONE = 0x3F80
+UNIT_SCALE = 0x3F800000
+TIE_SCALE = 0x3F02AAAB
+TIE_SCORE = -3
+
+
+def probe_heads():
+    # Put 1.0 in element 0 alone, so a token's score is its key code 0 at key exponent 2
+    return [[PROBE_ONE] + [0] * (model.ELEMENTS - 1) for _ in range(model.HEADS)]
+
+
+def probe_token(rng, score, value, value_exponent):
+    key = [score] + random_codes(rng, 40, model.ELEMENTS - 1)
+    return model.make_token(key, 2, value, value_exponent)
+
+
+def output_tie(accumulator, total):
+    # Repeat the output's normalization and report an exact half at the BF16 rounding
+    magnitude = abs(accumulator)
+    top_bit = magnitude.bit_length() - 1
+    normalized = magnitude << (15 - top_bit) if top_bit <= 15 else magnitude >> (top_bit - 15)
+    product = normalized * model.reciprocal_r17(total)
+    shift = product.bit_length() - 8
+    return product & ((1 << shift) - 1) == 1 << (shift - 1)
+
+
+def case_rounding():
+    writer = CaseWriter("rounding", 1010, "Rounding ties and accumulator range",
+                        "Each step holds two tokens whose scores are set by one key code, "
+                        "so the case reaches exact values that random data almost never "
+                        "gives: accumulators with their leading one at bit 30, BF16 results "
+                        "that fall exactly halfway between two values, and a negative logit "
+                        "that is an exact FP32 tie and lands exactly on a half sixteenth.")
+    rng = writer.rng
+    heads = probe_heads()
+
+    # Two equal scores with large V at the highest value exponent
+    first_value = random_codes(rng, 50)
+    second_value = random_codes(rng, 50)
+    for element in range(2, model.ELEMENTS, 4):
+        sign = rng.choice((-1, 1))
+        first_value[element] = sign * rng.randrange(65, 128)
+        second_value[element] = sign * rng.randrange(65, 128)
+    writer.prefill([probe_token(rng, 0, first_value, 15)])
+    record = writer.step(probe_token(rng, 0, second_value, 15), heads)
+    for head in record.heads:
+        assert [score for score in head.scores if score is not None] == [0, 0]
+        for element in range(2, model.ELEMENTS, 4):
+            assert 1 << 30 <= abs(head.accumulators[element]) < 1 << 31
+            value = model.bf16_to_fraction(head.outputs[element])
+            assert value == (first_value[element] + second_value[element]) * 64
+    writer.note("Two sinks with equal scores and value exponent 15. Every element 2, 6, 10 and "
+                "so on of each head has V codes of one sign and 65 to 127 in magnitude, so its "
+                "accumulator lies between 2**30 and 2**31 and the result is the sum of both "
+                "codes times 64.")
+
+    # A second token 128 sixteenths down makes the sum 255 + 255/256, whose reciprocal is 2**15
+    writer.write(model.REG_CONTROL, model.CONTROL_CLEAR)
+    writer.write(model.REG_SCALE, UNIT_SCALE)
+    code = model.weight_code(128)
+    ties = []
+    total = model.fp32_add(model.SUM_UNIT, model.sum_weight(128))
+    for high in range(-128, 128):
+        for low in range(-128, 128):
+            accumulator = model.accumulate(model.accumulate([0], [high], 8, (0, 0)), [low], 8, code)[0]
+            if accumulator != 0 and output_tie(accumulator, total):
+                ties.append((high, low))
+    first_value = random_codes(rng, 50)
+    second_value = random_codes(rng, 50)
+    for element in range(3, model.ELEMENTS, 4):
+        first_value[element], second_value[element] = rng.choice(ties)
+    writer.prefill([probe_token(rng, 8, first_value, 8)])
+    record = writer.step(probe_token(rng, 0, second_value, 8), heads)
+    for head in record.heads:
+        assert [score for score in head.scores if score is not None] == [8, 0]
+        assert head.total == total and model.reciprocal_r17(total) == 1 << 15
+        assert head.maximum_quantized == 128
+        assert all(output_tie(head.accumulators[element], total) for element in range(3, model.ELEMENTS, 4))
+    writer.note(f"``CLEAR`` and ``SCALE`` = 1.0, then scores 8 and 0, so the second token is "
+                f"128 sixteenths below the first and the sum is 0x{total:08X}. Every element 3, "
+                f"7, 11 and so on of each head has V codes whose result is an exact tie in the "
+                f"BF16 rounding, which must go to the even value.")
+
+    # A score of -3 whose logit is an FP32 tie and a half sixteenth
+    writer.write(model.REG_CONTROL, model.CONTROL_CLEAR)
+    writer.write(model.REG_SCALE, TIE_SCALE)
+    writer.prefill([probe_token(rng, 0, random_codes(rng, 50), 8)])
+    record = writer.step(probe_token(rng, TIE_SCORE, random_codes(rng, 50), 8), heads)
+    for head in record.heads:
+        assert [score for score in head.scores if score is not None] == [0, TIE_SCORE]
+        assert head.scale_eff == TIE_SCALE
+    tie = model.logit(TIE_SCORE, TIE_SCALE)
+    away = tie + 1
+    exact = TIE_SCORE * model.fp32_to_fraction(TIE_SCALE)
+    assert exact == (model.fp32_to_fraction(tie) + model.fp32_to_fraction(away)) / 2
+    assert model.fp32_to_fraction(tie) * 16 == Fraction(-49, 2)
+    assert model.quantized_logit(tie) == -24 and model.quantized_logit(away) == -25
+    tokens = [writer.engine.slot_token(s, i) for s, i in model.PASS_ORDERS[0]]
+    original = model.logit
+
+    def rounded_away(score, scale_eff):
+        return away if score == TIE_SCORE else original(score, scale_eff)
+
+    with unittest.mock.patch.object(model, "logit", rounded_away):
+        changed = model.head_result(record.queries[0], record.scale, tokens).outputs
+    differences = sum(a != b for a, b in zip(changed, record.heads[0].outputs))
+    assert differences > 100
+    writer.note(f"``CLEAR`` and ``SCALE`` = 0x{TIE_SCALE:08X}, then scores 0 and {TIE_SCORE}. "
+                f"The exact logit of {TIE_SCORE} lies halfway between two FP32 values and rounds "
+                f"to the even one, -49/32, which is exactly -24.5 sixteenths and quantizes to "
+                f"-24. Rounding the tie away from zero would quantize to -25 and change "
+                f"{differences} of the 128 results of each head.")
+    writer.read(model.REG_STEPS, 3)
+    return writer.finish()
+
+
 # Case index
 
 CASE_BUILDERS = [case_workload, case_random, case_flat, case_qscale, case_latemax,
-                 case_frames, case_clear, case_post_reset, case_registers]
+                 case_frames, case_clear, case_post_reset, case_registers, case_rounding]
 
 
 FORMAT_TEXT = """\

@@ -1305,7 +1305,7 @@ module attn_engine_tb;
         load_case("random");
         play_case();
       end
-      "flat", "qscale", "latemax", "frames", "clear", "registers": begin
+      "flat", "qscale", "latemax", "frames", "clear", "registers", "rounding": begin
         set_traffic(10, 3, 0, 10, 2);
         load_case(test_name);
         play_case();
