@@ -4,7 +4,17 @@
 BACKEND_COMMON := flow/corners.tcl
 
 # Hold margin at FF, in ps, for the flat timing of both levels
-HOLD_MARGIN := 10
+# The tile's hold moved 12 ps from its global route to sign-off in runs/09 (+10 to -2.1 ps), and flat timing reads a block's
+# internal hold a few ps worse than the block alone, so the tile keeps 20.
+bank_tile_HOLD_MARGIN := 20
+attn_engine_HOLD_MARGIN := 10
+
+# Setup margin, in ps, of the repairs after the tree and at global route
+# On the tile of runs/09 the worst path (read_index through the exponent look-up to read_exp) had 96 ps of slack on the
+# placement estimate and -41.5 ps at sign-off: its fanout buffers and its last gates drive long wires that the estimates
+# undercount. The margin makes repair size and buffer such paths while the placement is still free.
+bank_tile_SETUP_MARGIN := 40
+attn_engine_SETUP_MARGIN := 0
 
 # Routing layers of each level
 bank_tile_TOP_LAYER := M6
@@ -21,21 +31,23 @@ ECO_ROUTE_END_ITERATION ?= 9
 # The top builds its tree in a stage of its own, then balances it against the tiles' port registers and repairs.
 bank_tile_CTS_INPUT := 3_4_detail_place.odb
 bank_tile_CTS_SCRIPT := flow/cts.tcl
-bank_tile_CTS_INPUTS :=
+bank_tile_CTS_INPUTS := flow/balance_ports.tcl flow/boundary.tcl
 attn_engine_CTS_INPUT := 4_0_tree.odb
 attn_engine_CTS_SCRIPT := flow/attn_engine.cts.tcl
 attn_engine_CTS_INPUTS := flow/balance_clock.tcl flow/boundary.tcl
 
 # Whether the ECO stage repairs the routed level
-# The stage times the routed level from its own extraction (flow/extract.tcl), which gives sign-off's slack. On the tile of
-# runs/07 its setup sizing cleared the 9 failing endpoints and hold repair added 110 cells; the router then took 35 minutes
-# an iteration and stopped in the third with DRT-1231 (a pin without access point). The stage now also drops the wires on
-# the neighbours of every changed cell and routes again after DRT-1231; until that has been through a run, the tile goes to
-# fill unrepaired.
+# The stage times the routed level from its own extraction (flow/extract.tcl), which gives sign-off's slack, and repairs
+# slew, setup by sizing, and hold.
 # The top's hold misses come from its clock tree's skew, and its hold repair inserted delay cells for over an hour without
 # ending, so the top goes to fill unrepaired until its balanced tree is through a routed run.
-bank_tile_ECO_REPAIR := 0
+bank_tile_ECO_REPAIR := 1
 attn_engine_ECO_REPAIR := 0
+
+# Which wires the ECO stage routes again: the changed nets and their neighbours, or all
+# The tile's ECO on changed nets stalled at 381 markers in runs/09, so the tile routes again in full on the kept guides.
+bank_tile_ECO_REROUTE := all
+attn_engine_ECO_REROUTE := changed
 
 # Whether global routing after repair reroutes only the changed nets
 bank_tile_INCREMENTAL_ROUTE := 1
@@ -49,18 +61,18 @@ define backend_rules
 .PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
 
 # Clock tree, then setup and hold repair at SS and FF
-$$(eval $$(call openroad_stage,$(1),4_1_cts,$$($(1)_CTS_INPUT),$$($(1)_CTS_SCRIPT),$(BACKEND_COMMON) $$($(1)_CTS_INPUTS),MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
+$$(eval $$(call openroad_stage,$(1),4_1_cts,$$($(1)_CTS_INPUT),$$($(1)_CTS_SCRIPT),$(BACKEND_COMMON) $$($(1)_CTS_INPUTS),MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) SETUP_MARGIN=$$($(1)_SETUP_MARGIN),timing))
 $(1)-cts: $(1)-4_1_cts
 
 # Global routing, with repair on its parasitics
-$$(eval $$(call openroad_stage,$(1),5_1_global_route,4_1_cts.odb,flow/global_route.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN) INCREMENTAL_ROUTE=$$($(1)_INCREMENTAL_ROUTE),timing))
+$$(eval $$(call openroad_stage,$(1),5_1_global_route,4_1_cts.odb,flow/global_route.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) SETUP_MARGIN=$$($(1)_SETUP_MARGIN) INCREMENTAL_ROUTE=$$($(1)_INCREMENTAL_ROUTE),timing))
 
 # Detailed routing
 $$(eval $$(call openroad_stage,$(1),5_2_detail_route,5_1_global_route.odb,flow/detail_route.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)))
 $(1)-route: $(1)-5_2_detail_route
 
 # Setup and hold repair on the extracted routes, and routing of the changed nets
-$$(eval $$(call openroad_stage,$(1),5_3_eco,5_2_detail_route.odb,flow/eco.tcl,$(BACKEND_COMMON) flow/extract.tcl,TOP_LAYER=$$($(1)_TOP_LAYER) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_REPAIR=$$($(1)_ECO_REPAIR) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$(HOLD_MARGIN),timing))
+$$(eval $$(call openroad_stage,$(1),5_3_eco,5_2_detail_route.odb,flow/eco.tcl,$(BACKEND_COMMON) flow/extract.tcl,TOP_LAYER=$$($(1)_TOP_LAYER) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_REPAIR=$$($(1)_ECO_REPAIR) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$$($(1)_HOLD_MARGIN),timing))
 
 # Fill, supply connections, final database and DEF
 $$(eval $$(call openroad_stage,$(1),6_final,5_3_eco.odb,flow/finish.tcl,$(BACKEND_COMMON) flow/extract.tcl,,timing))

@@ -21,8 +21,14 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
-# Time the built tree, with port budgets from its mean arrival
+# Balance the port registers' clock arrivals, which sign-off holds within 5% of the period of their mean
 set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+source flow/balance_ports.tcl
+detailed_placement -max_displacement {1500 300}
+
+# Time the built tree, with port budgets from its mean arrival
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_clock_skew
@@ -34,13 +40,13 @@ report_corners "tree"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
 # Repair setup, then hold with margin, at both corners
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILIZATION)
 
 # Legalize the new cells, then repair the setup that legalizing cost
 detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement -verbose

@@ -17,6 +17,19 @@ if {!$::env(ECO_REPAIR)} {
   exit
 }
 
+# Drop a signal net's wire
+proc drop_net_wire {net} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
 # Note each net's pins with their cells' masters and places
 proc net_pins {net} {
   set pins {}
@@ -50,6 +63,11 @@ foreach inst [$block getInsts] {
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set nets_before [llength [$block getNets]]
 global_route -start_incremental
+
+# Repair slew and capacitance on the routed parasitics first, with the margin of the earlier stages
+set_max_fanout 24 [current_design]
+set_max_transition 250 [current_design]
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement -max_displacement {200 40}
@@ -87,20 +105,23 @@ foreach net [$block getNets] {
   }
 }
 
+# With ECO_REROUTE = all, drop every signal wire and route the level again on its guides
+# Routing only the changed nets and their neighbours stalled on the tile of runs/09 at 381 markers. A full detailed route
+# on the kept guides routed the tile clean in 34 minutes, and the guides hold the routed topology, so slack moves little.
+set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {[drop_net_wire $net]} {
+      incr dropped
+      incr unrouted
+    }
+  }
+  puts "eco: every signal wire dropped"
+}
+
 # Drop the wires of the nets on the cells that abut a new, resized or moved cell too
 # Their pins' access points were chosen beside the old neighbours; kept, the router stopped on them with DRT-1231 (a pin
 # without access point) in its third iteration on the tile, after 89 minutes.
-proc drop_net_wire {net} {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    return 0
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
-}
 # Cells by row and 2 um bin, to find each changed cell's neighbours
 set bin 2000
 set bins {}
@@ -114,7 +135,7 @@ foreach inst [$block getInsts] {
   }
 }
 set neighbours 0
-foreach name [dict keys $changed_cells] {
+foreach name [expr {$reroute_all ? {} : [dict keys $changed_cells]}] {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
@@ -161,9 +182,11 @@ global_route -end_incremental -allow_congestion
 puts "eco: [expr {[llength [$block getNets]] - $nets_before}] nets added, $dropped more wires dropped, $unrouted nets to route"
 # The router's last iteration is ECO_ROUTE_END_ITERATION, counted from 0 (empty: the router's own limit).
 # Iteration 0 routes the dropped nets; later iterations rework the regions around every marker, the routed level's old ones too.
+# A full reroute has the routing stage's limit.
+set route_end [expr {$reroute_all ? $::env(ROUTE_END_ITERATION) : $::env(ECO_ROUTE_END_ITERATION)}]
 set route_limit {}
-if {$::env(ECO_ROUTE_END_ITERATION) ne ""} {
-  set route_limit [list -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
+if {$route_end ne ""} {
+  set route_limit [list -droute_end_iter $route_end]
 }
 set log $::env(STAGE_LOG)
 for {set attempt 1} {1} {incr attempt} {

@@ -36,10 +36,12 @@ if {$incremental} {
   global_route -start_incremental -allow_congestion
 }
 # Mission mode holds scan enable constant, which repair_design skips, so the case is lifted while its tree is repaired.
+# The slew margin holds the estimate 15% under the limit: on the tile of runs/09 one long wire from an AO21x1 read 325 ps at
+# sign-off against the 320 ps limit, with 250 set here.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_repair_options
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_repair_options
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement -max_displacement {1500 300}
 check_placement -verbose

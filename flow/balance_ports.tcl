@@ -1,0 +1,116 @@
+# Clock balancing of a block's port registers
+
+source flow/boundary.tcl
+
+# Sign-off holds every register on a port path within 5% of the period (62.5 ps) of their mean arrival at each corner. On
+# the tile of runs/09 the stock tree left 99 of 827 such registers outside it, the earliest at 305 ps against a mean of
+# 372 ps at SS. Each round measures the arrivals at SS on the caller's estimate, then delays by one buffer each leaf
+# cluster whose port registers come early on average. Late clusters are left alone: no inserted cell makes a clock earlier.
+# Cells are only inserted here: a cell resized outside the repair commands leaves the estimate stale (EST-0104).
+
+set port_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+set port_tolerance 24.0
+set port_rounds 5
+set port_count 0
+
+# Registers on the clock's tree, through buffers and clock gates
+set clock_registers {}
+set clock_nets [list [[$block findBTerm clk] getNet]]
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_register $inst]} {
+      lappend clock_registers $iterm
+    } elseif {[string match BUF* $master] || [string match ICG* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend clock_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+# Registers that launch to or capture from a port; clock, reset and test ports reach every register and are left out
+set ::boundary {}
+set ::walked {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(clk|rst_n|scan_.*)$} [$bterm getName]]} {
+    continue
+  }
+  walk_boundary $net [expr {[$bterm getIoType] eq "INPUT" ? "out" : "in"}] 0
+}
+puts "balance_ports: [llength $clock_registers] registers on the clock, [dict size $::boundary] on port paths"
+if {[dict size $::boundary] == 0} {
+  error "balance_ports: no register on a port path"
+}
+
+for {set round 1} {$round <= $port_rounds} {incr round} {
+  sta::find_timing 1
+
+  # Port registers' arrivals, grouped by the cell that drives their clock pins
+  set leaves {}
+  set arrivals {}
+  foreach iterm $clock_registers {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $::boundary $name]} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    set arrival [clock_arrival [sta::find_pin $name/[[$iterm getMTerm] getName]]]
+    if {$arrival eq "" || $driver eq "NULL"} {
+      continue
+    }
+    lappend arrivals $arrival
+    dict lappend leaves [[$driver getInst] getName] $arrival
+  }
+  if {[llength $arrivals] == 0} {
+    error "balance_ports: no port register has a clock arrival"
+  }
+  set sorted [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early [lindex $sorted 0]
+  set late [lindex $sorted end]
+
+  # Delay each early leaf cluster by a buffer ahead of its driver
+  set moved 0
+  dict for {name values} $leaves {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$leaf_mean >= $mean - $port_tolerance} {
+      continue
+    }
+    set driver [$block findInst $name]
+    set master [[$driver getMaster] getName]
+    if {!([string match BUF* $master] || [string match ICG* $master])} {
+      continue
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $port_buffer -load_pins [sta::find_pin $name/[[$input getMTerm] getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name port_balance_$port_count -net_name port_balance_net_$port_count
+    incr port_count
+    incr moved
+  }
+  puts [format "balance_ports round %d: %d port registers, mean %.1f ps, earliest %.1f ps, latest %.1f ps, %d clusters delayed" \
+    $round [llength $arrivals] $mean $early $late $moved]
+  if {$moved == 0} {
+    break
+  }
+}
+puts "balance_ports: $port_count buffers inserted"
