@@ -67,7 +67,7 @@
       "+test=latemax",
       "+test=frames",
       "+test=clear",
-      "+test=core_reset",
+      "+test=core_reset +first=registers",
       "+test=reg_reset",
       "+test=backpressure",
       "+test=rounding"

@@ -110,12 +110,18 @@ module attn_engine_tb;
 
   // Run settings
   string       test_name;
+  string       first_name = "";
   string       case_name;
   int unsigned seed = 0;
   int          lanes = 0;
   int          word_cycles = 1;
   int          error_count = 0;
   longint      progress = 0;
+
+  // Checks over the whole run
+  int cases_checked = 0;
+  int steps_checked = 0;
+  int reads_checked = 0;
 
   // Traffic shape
   int gap_percent = 0;
@@ -167,6 +173,7 @@ module attn_engine_tb;
   int  append_accepted = 0;
   int  query_accepted = 0;
   int  query_limit = NO_LIMIT;
+  int  stalled_frame = -1;
   bit  case_finished = 0;
   real query_time [MAX_OPS];
   real frame_end_time [MAX_FRAMES];
@@ -215,8 +222,11 @@ module attn_engine_tb;
   endfunction
 
   task automatic finish_run();
+    $display("%0d cases, %0d steps and %0d register reads checked", cases_checked, steps_checked, reads_checked);
     if (error_count == 0) begin
       $display("BENCH PASS");
+    end else if (first_name != "") begin
+      $display("BENCH FAIL: %0d errors in case %s and test %s", error_count, first_name, test_name);
     end else begin
       $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
     end
@@ -467,6 +477,7 @@ module attn_engine_tb;
     // Report each finished step
     if (beat == FRAME_BEATS - 1) begin
       frame_end_time[frame] = $realtime + period_ns * 0.1;
+      steps_checked++;
       $display("%0.1f ns: case %s, step %0d of %0d checked", $realtime, case_name, frame + 1, frame_total);
     end
   endtask
@@ -478,7 +489,6 @@ module attn_engine_tb;
     logic         held_last = '0;
     int           held_epoch = 0;
     int           stall = 0;
-    int           stalled_frame = -1;
     wait (clocks_on);
     forever begin
       @(negedge clk);
@@ -824,6 +834,7 @@ module attn_engine_tb;
     query_done = 0;
     result_done = 0;
     sync_done = 0;
+    stalled_frame = -1;
     case_finished = 1'b0;
     $display("%0.1f ns: case %s: %0d append beats, %0d query beats, %0d result frames, %0d register steps",
              $realtime, name, append_total, query_total, frame_total, sync_total);
@@ -892,6 +903,7 @@ module attn_engine_tb;
             report_error($sformatf("register read at line %0d, address %02h: got %08h expected %08h",
                                    sync_ops[step] + 1, op[37:32], value, op[31:0]));
           end
+          reads_checked++;
         end
         default: begin
         end
@@ -917,6 +929,7 @@ module attn_engine_tb;
     end
     drain_open = 1'b0;
     case_finished = 1'b1;
+    cases_checked++;
     $display("%0.1f ns: case %s finished, %0d steps checked", $realtime, case_name, frame_total);
   endtask
 
@@ -1001,6 +1014,45 @@ module attn_engine_tb;
     end
     reg_write(ADDR_SCALE, SCALE_RESET);
     $display("%0.1f ns: ID, PARAM and SCALE checked, %0d lanes", $realtime, lanes);
+  endtask
+
+  // Release both resets at unrelated times
+  task automatic release_resets();
+    #43.1;
+    set_reg_reset(1'b1);
+    #20.0;
+    set_core_reset(1'b1);
+    repeat (10) begin
+      core_cycle();
+    end
+  endtask
+
+  // Reset both domains between two cases
+  task automatic reset_both_domains();
+    // Catch beats that the finished case left behind
+    if (append_queue.size() != 0 || query_queue.size() != 0) begin
+      report_error($sformatf("case %s left %0d append and %0d query beats unsent", case_name, append_queue.size(),
+                             query_queue.size()));
+    end
+
+    // Assert both resets with the register port idle
+    reg_acquire();
+    set_reg_reset(1'b0);
+    set_core_reset(1'b0);
+    release_resets();
+    reg_release();
+    $display("%0.1f ns: reg_rst_n held low for %0d reg_clk cycles and rst_n for %0d clk cycles", $realtime,
+             reg_rise_edge - reg_fall_edge, core_rise_edge - core_fall_edge);
+
+    // Restart the counts that span the bench's own traffic
+    append_accepted = 0;
+    query_accepted = 0;
+    query_limit = NO_LIMIT;
+    first_query_edge_after_reset = 0;
+    first_append_edge_after_reset = 0;
+    closed_cycles = 0;
+    closed_offered_cycles = 0;
+    check_identity();
   endtask
 
   // Throughput figures of the workload
@@ -1270,6 +1322,7 @@ module attn_engine_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    void'($value$plusargs("first=%s", first_name));
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -1280,16 +1333,28 @@ module attn_engine_tb;
     idle_noise = test_name != "workload";
     clocks_on = 1'b1;
     $display("attn_engine_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-
-    // Release both resets at unrelated times
-    #43.1;
-    set_reg_reset(1'b1);
-    #20.0;
-    set_core_reset(1'b1);
-    repeat (10) begin
-      core_cycle();
+    if (first_name != "") begin
+      $display("attn_engine_tb: case %s first, then a reset of both domains", first_name);
     end
+
+    release_resets();
     check_identity();
+
+    // Play the first case, then start again from reset
+    if (first_name != "") begin
+      case (first_name)
+        "flat", "qscale", "latemax", "frames", "clear", "registers", "rounding": begin
+          set_traffic(10, 3, 0, 10, 2);
+          load_case(first_name);
+          play_case();
+          reset_both_domains();
+        end
+        default: begin
+          report_error({"case ", first_name, " cannot be played first"});
+          finish_run();
+        end
+      endcase
+    end
 
     // Run the chosen test
     case (test_name)
