@@ -4,10 +4,13 @@
 BACKEND_COMMON := flow/corners.tcl
 
 # Hold margin at FF, in ps, for the flat timing of both levels
-# The tile's hold moved 12 ps from its global route to sign-off in runs/09 (+10 to -2.1 ps), and flat timing reads a block's
-# internal hold a few ps worse than the block alone, so the tile keeps 20.
-bank_tile_HOLD_MARGIN := 20
+# At 20 ps the tile's tree stage found 10,026 endpoints under the margin, most of them scan links, and inserted 10,808 hold
+# buffers; 427 of them filled a 10 x 16 um spot beside the east pins, where the router left 22 markers (runs/10).
+bank_tile_HOLD_MARGIN := 10
 attn_engine_HOLD_MARGIN := 10
+
+# Hold margin, in ps, of the ECO's repair on the routed level's own extraction, which gives sign-off's slack
+ECO_HOLD_MARGIN := 3
 
 # Setup margin, in ps, of the repairs after the tree and at global route
 # On the tile of runs/09 the worst path (read_index through the exponent look-up to read_exp) had 96 ps of slack on the
@@ -38,15 +41,17 @@ attn_engine_CTS_INPUTS := flow/balance_clock.tcl flow/boundary.tcl
 
 # Whether the ECO stage repairs the routed level
 # The stage times the routed level from its own extraction (flow/extract.tcl), which gives sign-off's slack, and repairs
-# slew, setup by sizing, and hold.
+# slew, setup by sizing, and hold, when the routed level misses setup or hold. Without repair it only routes again around
+# the markers that detailed routing left.
 # The top's hold misses come from its clock tree's skew, and its hold repair inserted delay cells for over an hour without
 # ending, so the top goes to fill unrepaired until its balanced tree is through a routed run.
 bank_tile_ECO_REPAIR := 1
 attn_engine_ECO_REPAIR := 0
 
 # Which wires the ECO stage routes again: the changed nets and their neighbours, or all
-# The tile's ECO on changed nets stalled at 381 markers in runs/09, so the tile routes again in full on the kept guides.
-bank_tile_ECO_REROUTE := all
+# After a repair of a few hundred cells the ECO on changed nets stalled at 381 markers (runs/09); a full route on the kept
+# guides is the fallback for such a repair.
+bank_tile_ECO_REROUTE := changed
 attn_engine_ECO_REROUTE := changed
 
 # Whether global routing after repair reroutes only the changed nets
@@ -72,7 +77,7 @@ $$(eval $$(call openroad_stage,$(1),5_2_detail_route,5_1_global_route.odb,flow/d
 $(1)-route: $(1)-5_2_detail_route
 
 # Setup and hold repair on the extracted routes, and routing of the changed nets
-$$(eval $$(call openroad_stage,$(1),5_3_eco,5_2_detail_route.odb,flow/eco.tcl,$(BACKEND_COMMON) flow/extract.tcl,TOP_LAYER=$$($(1)_TOP_LAYER) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_REPAIR=$$($(1)_ECO_REPAIR) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$$($(1)_HOLD_MARGIN),timing))
+$$(eval $$(call openroad_stage,$(1),5_3_eco,5_2_detail_route.odb,flow/eco.tcl,$(BACKEND_COMMON) flow/extract.tcl,TOP_LAYER=$$($(1)_TOP_LAYER) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_REPAIR=$$($(1)_ECO_REPAIR) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),timing))
 
 # Fill, supply connections, final database and DEF
 $$(eval $$(call openroad_stage,$(1),6_final,5_3_eco.odb,flow/finish.tcl,$(BACKEND_COMMON) flow/extract.tcl,,timing))

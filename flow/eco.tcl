@@ -10,9 +10,40 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 routed_parasitics $::env(INPUT) $out_dir/parasitics/5_2_detail_route.spef
 report_corners "routed"
 
-# With ECO_REPAIR = 0 the stage keeps the routed database as it is
-if {!$::env(ECO_REPAIR)} {
-  puts "eco: repair left out for $design"
+# Read the markers that detailed routing left
+set markers {}
+set drc_report $report_dir/5_2_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "eco: $drc_report is missing"
+}
+set handle [open $drc_report]
+set sources {}
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+    lappend markers [list $x1 $y1 $x2 $y2 $sources]
+  } elseif {[regexp {bbox} $line]} {
+    error "eco: unparsed line in $drc_report: $line"
+  }
+}
+close $handle
+puts "eco: [llength $markers] markers left by detailed routing"
+
+# Repair only a routed level that misses setup or hold at either corner
+set worst_setup 1.0
+set worst_hold 1.0
+foreach corner {SS FF} {
+  set scene [sta::find_scene $corner]
+  set worst_setup [expr {min($worst_setup, [sta::worst_slack_scene $scene max])}]
+  set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene $scene min])}]
+}
+set repair [expr {$::env(ECO_REPAIR) && ($worst_setup < 0 || $worst_hold < 0)}]
+puts "eco: repair [expr {$repair ? {on} : {off}}] for $design"
+
+# Without repair or markers, the stage keeps the routed database as it is
+if {!$repair && [llength $markers] == 0} {
   write_db $::env(OUTPUT)
   exit
 }
@@ -65,12 +96,16 @@ set nets_before [llength [$block getNets]]
 global_route -start_incremental
 
 # Repair slew and capacitance on the routed parasitics first, with the margin of the earlier stages
-set_max_fanout 24 [current_design]
-set_max_transition 250 [current_design]
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -max_utilization $::env(MAX_UTILIZATION)
-detailed_placement -max_displacement {200 40}
+# Without repair the stage only routes again around the markers
+if {$repair} {
+  set_max_fanout 24 [current_design]
+  set_max_transition 250 [current_design]
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -max_utilization $::env(MAX_UTILIZATION)
+  detailed_placement -max_displacement {200 40}
+}
 foreach inst $routed_cells {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -118,6 +153,43 @@ if {$reroute_all} {
   }
   puts "eco: every signal wire dropped"
 }
+
+# Drop the wires of the nets at each marker, and count the cells within 1 um of it as changed
+# The tile of runs/10 ended its 20 iterations with 22 markers in one spot of 3 x 8 um.
+set reach 1.0
+set marker_nets 0
+foreach marker $markers {
+  lassign $marker x1 y1 x2 y2 sources
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && [drop_net_wire $net]} {
+        incr marker_nets
+        incr unrouted
+      }
+    }
+  }
+  set left [ord::microns_to_dbu [expr {$x1 - $reach}]]
+  set bottom [ord::microns_to_dbu [expr {$y1 - $reach}]]
+  set right [ord::microns_to_dbu [expr {$x2 + $reach}]]
+  set top [ord::microns_to_dbu [expr {$y2 + $reach}]]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || [$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom ||
+        [$box yMin] > $top} {
+      continue
+    }
+    dict set changed_cells [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [drop_net_wire $net]} {
+        incr marker_nets
+        incr unrouted
+      }
+    }
+  }
+}
+puts "eco: wires of $marker_nets nets at the markers dropped"
 
 # Drop the wires of the nets on the cells that abut a new, resized or moved cell too
 # Their pins' access points were chosen beside the old neighbours; kept, the router stopped on them with DRT-1231 (a pin
