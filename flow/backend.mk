@@ -70,7 +70,7 @@ $$(eval $$(call openroad_stage,$(1),4_1_cts,$$($(1)_CTS_INPUT),$$($(1)_CTS_SCRIP
 $(1)-cts: $(1)-4_1_cts
 
 # Global routing, with repair on its parasitics
-$$(eval $$(call openroad_stage,$(1),5_1_global_route,4_1_cts.odb,flow/global_route.tcl,$(BACKEND_COMMON) flow/spread_buffers.tcl,TOP_LAYER=$$($(1)_TOP_LAYER) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) SETUP_MARGIN=$$($(1)_SETUP_MARGIN) INCREMENTAL_ROUTE=$$($(1)_INCREMENTAL_ROUTE),timing))
+$$(eval $$(call openroad_stage,$(1),5_1_global_route,4_1_cts.odb,flow/global_route.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) SETUP_MARGIN=$$($(1)_SETUP_MARGIN) INCREMENTAL_ROUTE=$$($(1)_INCREMENTAL_ROUTE),timing))
 
 # Detailed routing
 $$(eval $$(call openroad_stage,$(1),5_2_detail_route,5_1_global_route.odb,flow/detail_route.tcl,$(BACKEND_COMMON),TOP_LAYER=$$($(1)_TOP_LAYER) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)))

@@ -42,9 +42,6 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) {*}$setup_repair_options
-source flow/spread_buffers.tcl
-detailed_placement -max_displacement {1500 300}
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement -max_displacement {1500 300}
 check_placement -verbose
