@@ -192,6 +192,36 @@ them.
      -
      - 381 router markers
      - 40,626 die
+   * - ``10_tile_margins_and_crowding``, hold margin 20 ps
+     - ``78182d8``
+     - ``bank_tile``
+     - detailed route (22 markers after 20 iterations)
+     - +0.8 (flow, own extraction, SS)
+     - 0
+     - +13.6 FF (flow)
+     - 0
+     - 22 router markers
+     - 40,626 die, 57% used
+   * - ``10_tile_margins_and_crowding``, hold margin 10 ps
+     - ``1354ba6``
+     - ``bank_tile``
+     - detailed route (stopped at 123 markers, iteration 12)
+     - +17.3 (global route)
+     - 0
+     - +1.3 FF (global route)
+     - 0
+     - not judged
+     - 40,626 die, 57% used
+   * - ``10_tile_margins_and_crowding``, spread buffers
+     - ``4544a63``
+     - ``bank_tile``
+     - detailed route (stopped at 651 markers, iteration 7)
+     - +16.7 (global route)
+     - 0
+     - +1.7 FF (global route)
+     - 0
+     - not judged
+     - 40,626 die, 57% used
 
 Records
 -------
@@ -214,6 +244,10 @@ Records
   first routed top with the markers at its sink memory.
 * ``09_tile_grid_and_eco.rst``: the tile with the denser macro grid
   (static IR passes), its sign-off run, and the ECO's router.
+* ``10_tile_margins_and_crowding.rst``: port balancing and repair
+  margins on the tile, which meet timing on the routed tile's own
+  extraction, and the crowded pin corner that keeps its route from
+  closing.
 
 ``signoff.csv`` holds the figures of each level's last complete sign-off
 run on a layout that ``make`` builds; ``signoff run --record`` writes it

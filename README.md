@@ -36,15 +36,29 @@ own extraction, which gives sign-off's slack, where the in-session
 extraction had read the tile 114 ps better
 (`runs/08_routed_top_and_parasitics.rst`).
 
+The tile was rebuilt on a new machine with the fixes for those misses
+(`runs/10_tile_margins_and_crowding.rst`, flow of `78182d8` to
+`464dd0b`): the tree balances the port registers, setup is repaired to
+a 40 ps margin, and global route repairs slew with a 15% margin. The
+routed tile met setup and hold on its own extraction (SS +0.8 ps, FF
++13.6 ps), but detailed routing left 22 markers in the north-east corner
+of the logic band, where the east pins' input and hold buffers cover
+the cells' whole area. No tile of that run reached fill, so the tile's
+sign-off figures below are still those of run 09.
+
 What is open:
 
-- Tile timing: func SS setup -41.5 ps over 8 endpoints (`read_index` to
-  `read_exp`) and FF hold -2.1 ps at one endpoint. The ECO on the routed
-  tile repairs both (-12.6 ps and +8.6 ps on its own extraction), but its
-  router stopped once on DRT-1231 and its second attempt stalled at 381
-  markers, so the tile goes to fill unrepaired.
+- Tile routing: the crowded pin corner keeps detailed routing from
+  closing (22 markers after 20 iterations with a 20 ps hold margin; the
+  committed 10 ps margin was at 123 after 12 iterations when stopped).
+  Spreading the buffers after repair made it worse and was taken out.
+  The corner needs room in the floorplan.
+- Tile timing at sign-off: func SS setup -41.5 ps over 8 endpoints and
+  FF hold -2.1 ps at one endpoint (run 09). Met on run 10's routed tile
+  on its own extraction, not yet through sign-off.
 - Tile port skew 67.1 ps against 62.5 ps, and one pin at 325 ps against
-  the 320 ps slew limit, both new on this tile.
+  the 320 ps slew limit (run 09). The flow now addresses both; neither
+  is through sign-off yet.
 - The top. Its first routed layout (`runs/08_routed_top_and_parasitics.rst`)
   kept 1,175 router markers, 1,166 where a sink memory covered
   `u_tile3`'s pins; `c7c55b3` moves both memories clear of the tiles'
@@ -65,7 +79,8 @@ What is open:
 | Flat timing of both levels, SS setup / hold | no violation | -377 ps / -66 ps | `runs/06_first_signoff.rst` |
 | Skew between the levels' boundary registers (R11) | 20 ps | 199 ps at SS, 149 ps at FF | `runs/06_first_signoff.rst` |
 | Global route overflow, tile / top | 0 | 0 / 0 | `runs/07_clean_tile_route.rst` (tile), `runs/04_freeze_outline.rst` (top) |
-| Router markers, tile / top | 0 | 0 / 1,175 after 19 iterations | `runs/09_tile_grid_and_eco.rst`, `runs/08_routed_top_and_parasitics.rst` |
+| Router markers, tile / top | 0 | 0 on run 09's tile, 22 on run 10's / 1,175 after 19 iterations | `runs/09_tile_grid_and_eco.rst`, `runs/10_tile_margins_and_crowding.rst`, `runs/08_routed_top_and_parasitics.rst` |
+| Core clock on the routed tile's own extraction, SS setup / FF hold | no violation | +0.8 ps / +13.6 ps (flow, not sign-off) | `runs/10_tile_margins_and_crowding.rst` |
 | Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | bench `test=workload` |
 | Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair | `make latency` |
 | Tile cells (ceiling 1.5 x 50,000) | 75,000 | 61,570 after synthesis (plan 25,000) | `runs/07_clean_tile_route.rst` |
@@ -87,7 +102,9 @@ global-route figures of the top are from the freeze runs of commits
 from `runs/06_first_signoff.rst` (flow of `6089eec`); the top's router
 markers from `runs/08_routed_top_and_parasitics.rst` (flow of `ff24abd`);
 the tile's route, sign-off, IR, DRC and LVS from
-`runs/09_tile_grid_and_eco.rst` (flow of `c7c55b3`); the bench, coverage and mutant figures from
+`runs/09_tile_grid_and_eco.rst` (flow of `c7c55b3`); the routed tile's
+own-extraction timing and 22 markers from `runs/10_tile_margins_and_crowding.rst`
+(flow of `78182d8` with a 20 ps hold margin); the bench, coverage and mutant figures from
 the RTL of `ef8bb7c`; and the CI figure from a fresh clone of `ce889a8`.
 
 ## Using it
