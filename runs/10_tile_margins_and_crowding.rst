@@ -22,6 +22,7 @@ Changes
 * The ECO stage repairs only a level that misses setup or hold on its
   own extraction, and otherwise only routes again around the markers
   that detailed routing left (``1354ba6``).
+
 Port balancing at the tree, SS estimate:
 
 .. list-table::
