@@ -67,8 +67,7 @@ What is open:
   the top in the table below is from `runs/06_first_signoff.rst`.
 - Boundary skew between the levels (design review R11) is measured only
   on the top of run 06.
-- Cell counts stay 2.5 times the plan, and CI takes about 33 minutes
-  against 20.
+- Cell counts stay 2.5 times the plan.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -94,7 +93,7 @@ What is open:
 | Scan chains shift end to end | every chain | 20 of 20 on the routed top with the routed tile's 4 | `make scan-shift` (`STAGE=6_final`) |
 | Static IR drop, top / tile | 1.5% / 0.5% | 1.30% / 0.290% | `runs/06_first_signoff.rst` (top), `runs/09_tile_grid_and_eco.rst` (tile) |
 | DRC and LVS, tile | clean | both pass | `runs/09_tile_grid_and_eco.rst` |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 17 of 17 steps pass, 33 minutes beside other runs (tile flow through placement 29 minutes, beside the simulations) | `make ci` |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 19 of 19 steps pass, 18 minutes beside a tile route on 8 threads (tile flow through placement 15.5 minutes, beside the simulations) | `make ci` |
 
 Each figure comes from the run named beside it. The placed and
 global-route figures of the top are from the freeze runs of commits
@@ -105,7 +104,7 @@ the tile's route, sign-off, IR, DRC and LVS from
 `runs/09_tile_grid_and_eco.rst` (flow of `c7c55b3`); the routed tile's
 own-extraction timing and 22 markers from `runs/10_tile_margins_and_crowding.rst`
 (flow of `78182d8` with a 20 ps hold margin); the bench, coverage and mutant figures from
-the RTL of `ef8bb7c`; and the CI figure from a fresh clone of `ce889a8`.
+the RTL of `ef8bb7c`; and the CI figure from a fresh clone of `ef94081`.
 
 ## Using it
 
