@@ -126,13 +126,14 @@ and the repaired global route read SS setup +16.7 ps and FF hold
      - 651 (iteration 7, stopped)
    * - 19
      - 22
-     - stopped at iteration 12 (123)
+     - 97 at iteration 17 (second run)
      -
 
 The spreading moved the crowding rather than removing it, so
 ``464dd0b`` takes it out again. The flow as committed is the second
-attempt's, and its route was started again to its end; it had not
-finished when this record was written.
+attempt's. Its route, started again, counted 303 markers at iteration 9
+as before, then 271, 174, 142, 135, 123, 111, 82 and 97 in iterations
+10 to 17, when this record was written; it had two iterations left.
 
 Cause and next step
 -------------------

@@ -205,7 +205,7 @@ them.
    * - ``10_tile_margins_and_crowding``, hold margin 10 ps
      - ``1354ba6``
      - ``bank_tile``
-     - detailed route (stopped at 123 markers, iteration 12)
+     - detailed route (97 markers at iteration 17 of 19)
      - +17.3 (global route)
      - 0
      - +1.3 FF (global route)

@@ -50,7 +50,7 @@ What is open:
 
 - Tile routing: the crowded pin corner keeps detailed routing from
   closing (22 markers after 20 iterations with a 20 ps hold margin; the
-  committed 10 ps margin was at 123 after 12 iterations when stopped).
+  committed 10 ps margin was at 97 after 18 of its 20 iterations).
   Spreading the buffers after repair made it worse and was taken out.
   The corner needs room in the floorplan.
 - Tile timing at sign-off: func SS setup -41.5 ps over 8 endpoints and
