@@ -2,14 +2,20 @@
 
 source flow/boundary.tcl
 
-# Sign-off holds every register on a port path within 5% of the period (62.5 ps) of their mean arrival at each corner. On
-# the tile of runs/09 the stock tree left 99 of 827 such registers outside it, the earliest at 305 ps against a mean of
-# 372 ps at SS. Each round measures the arrivals at SS on the caller's estimate, then delays by one buffer each leaf
-# cluster whose port registers come early on average. Late clusters are left alone: no inserted cell makes a clock earlier.
-# Cells are only inserted here: a cell resized outside the repair commands leaves the estimate stale (EST-0104).
+# Sign-off holds every register on a port path within 5% of the period (62.5 ps) of the mean arrival at all registers at
+# each corner, the reference of the port budgets. On the tile of runs/09 the stock tree left 99 of 827 such registers
+# outside it, the earliest at 305 ps against a mean of 372 ps at SS. Each round measures the arrivals at SS on the
+# caller's estimate, then delays by one buffer each leaf cluster whose earliest port register comes more than the floor
+# below the mean of all registers. Late clusters are left alone: no inserted cell makes a clock earlier.
+# Every input path's hold grows with its capture register's clock, so no cluster is delayed further than the window
+# needs. In runs/10 a 24 ps tolerance took the 24 earliest clusters, the write-data registers among them, two buffers
+# (45 ps) later, and the north-east corner of the logic band then held about 600 input and hold buffers on the
+# write-data inputs, where detailed routing no longer converged. The floor keeps the estimate 6.5 ps inside the window:
+# on the tile of runs/09 the routed tree put the earliest port register about 10 ps nearer the mean than the placement
+# estimate of the same tree (-67.0 ps at sign-off against -76.7 ps).
 
 set port_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
-set port_tolerance 24.0
+set port_floor 56.0
 set port_rounds 5
 set port_count 0
 
@@ -58,14 +64,19 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
   # Port registers' arrivals, grouped by the cell that drives their clock pins
   set leaves {}
   set arrivals {}
+  set all_arrivals {}
   foreach iterm $clock_registers {
     set name [[$iterm getInst] getName]
+    set arrival [clock_arrival [sta::find_pin $name/[[$iterm getMTerm] getName]]]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend all_arrivals $arrival
     if {![dict exists $::boundary $name]} {
       continue
     }
     set driver [[$iterm getNet] getFirstOutput]
-    set arrival [clock_arrival [sta::find_pin $name/[[$iterm getMTerm] getName]]]
-    if {$arrival eq "" || $driver eq "NULL"} {
+    if {$driver eq "NULL"} {
       continue
     }
     lappend arrivals $arrival
@@ -75,15 +86,15 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
     error "balance_ports: no port register has a clock arrival"
   }
   set sorted [lsort -real $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+  set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set early [lindex $sorted 0]
   set late [lindex $sorted end]
 
   # Delay each early leaf cluster by a buffer ahead of its driver
   set moved 0
   dict for {name values} $leaves {
-    set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {$leaf_mean >= $mean - $port_tolerance} {
+    if {[tcl::mathfunc::min {*}$values] >= $mean - $port_floor} {
       continue
     }
     set driver [$block findInst $name]
@@ -107,8 +118,8 @@ for {set round 1} {$round <= $port_rounds} {incr round} {
     incr port_count
     incr moved
   }
-  puts [format "balance_ports round %d: %d port registers, mean %.1f ps, earliest %.1f ps, latest %.1f ps, %d clusters delayed" \
-    $round [llength $arrivals] $mean $early $late $moved]
+  puts [format "balance_ports round %d: %d registers, mean %.1f ps; %d port registers, mean %.1f ps, earliest %.1f ps, latest %.1f ps; %d clusters delayed" \
+    $round [llength $all_arrivals] $mean [llength $arrivals] $port_mean $early $late $moved]
   if {$moved == 0} {
     break
   }
