@@ -74,6 +74,93 @@ if {[llength $blocks]} {
   puts "inserted $repeaters repeaters at the north end of the spine"
 }
 
+# Give each hardened block's pin on a constant net a tie cell of its own, just outside the pin
+# repair_design leaves constant nets alone: at the top, synthesis left one BUFx2 behind a tie cell driving the constant
+# sign bit of the scale to all four tiles' cfg_scale[31] pins across the die, at 412 ps of slew on the global routes.
+if {[llength $blocks]} {
+  proc tie_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match TIE* $master]} {
+        return [list $inst $iterm]
+      }
+      if {[string match BUF* $master]} {
+        set input [$inst findITerm A]
+        if {[$input getNet] ne "NULL"} {
+          set found [tie_driver [$input getNet]]
+          if {[llength $found]} {
+            return [list [lindex $found 0] [lindex $found 1] $inst]
+          }
+        }
+      }
+    }
+    return {}
+  }
+  set ties 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set block_pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $blocks} {
+        lappend block_pins $iterm
+      }
+    }
+    if {![llength $block_pins]} {
+      continue
+    }
+    set found [tie_driver $net]
+    if {![llength $found]} {
+      continue
+    }
+    lassign $found tie tie_output
+    foreach iterm $block_pins {
+      set pin_box [$iterm getBBox]
+      set block_box [[$iterm getInst] getBBox]
+      set margin [ord::microns_to_dbu 1.0]
+      set x [expr {[$pin_box xMin] >= [$block_box xMax] - $margin ? [$block_box xMax] + $margin : [$block_box xMin] - 4 * $margin}]
+      set y [$pin_box yMin]
+      set own [odb::dbInst_create $block [$tie getMaster] "block_tie_$ties"]
+      set own_net [odb::dbNet_create $block "block_tie_net_$ties"]
+      [$own findITerm [[$tie_output getMTerm] getName]] connect $own_net
+      $iterm connect $own_net
+      $own setLocation $x $y
+      $own setPlacementStatus PLACED
+      incr ties
+    }
+    puts "[$net getName]: [llength $block_pins] block pins on tie cells of their own"
+  }
+  # Remove the buffers and tie cells left without loads
+  foreach pass {1 2 3} {
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {!([string match TIE* $master] || [string match BUF* $master]) || [string match block_tie_* [$inst getName]]} {
+        continue
+      }
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        }
+      }
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts "$ties tie cells at block pins"
+}
+
 # Limit fanout, so that the scan enable and the resets become buffer trees
 set_max_fanout 24 [current_design]
 
