@@ -50,8 +50,10 @@ attn_engine_ECO_REPAIR := 0
 
 # Which wires the ECO stage routes again: the changed nets and their neighbours, or all
 # After a repair of a few hundred cells the ECO on changed nets stalled at 381 markers (runs/09); a full route on the kept
-# guides is the fallback for such a repair.
-bank_tile_ECO_REROUTE := changed
+# guides is the fallback for such a repair. On the tile of runs/11 a repair of 6 cells (one buffer, one threshold swap,
+# four hold buffers) moved 29 and left 120 nets to route; the router kept 245 markers through its last 7 iterations,
+# where the same level had routed clean from its guides. So the tile routes again in full.
+bank_tile_ECO_REROUTE := all
 attn_engine_ECO_REROUTE := changed
 
 # Whether global routing after repair reroutes only the changed nets

@@ -95,12 +95,14 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set nets_before [llength [$block getNets]]
 global_route -start_incremental
 
-# Repair slew and capacitance on the routed parasitics first, with the margin of the earlier stages
+# Repair slew and capacitance on the routed parasitics first, to the limits that sign-off holds (Liberty's and the SDC's)
+# The earlier stages repair to 250 ps with a 15% margin, because their estimates differ from the routed wires. Here the
+# wires are extracted, and on the tile of runs/11 that margin took 47 nets that sign-off allows: their 66 buffers moved
+# 502 cells, and the reroute of 1,934 nets started at 11,104 markers, for one endpoint that a threshold swap fixed.
 # Without repair the stage only routes again around the markers
 if {$repair} {
   set_max_fanout 24 [current_design]
-  set_max_transition 250 [current_design]
-  repair_design -slew_margin 15 -cap_margin 15
+  repair_design
   repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -max_utilization $::env(MAX_UTILIZATION)
