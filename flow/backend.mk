@@ -11,6 +11,8 @@ attn_engine_HOLD_MARGIN := 10
 
 # Hold margin, in ps, of the ECO's repair on the routed level's own extraction, which gives sign-off's slack
 ECO_HOLD_MARGIN := 3
+# Setup margin of the ECO's sizing, for the change that the reroute brings (flow/eco.tcl)
+ECO_SETUP_MARGIN := 20
 
 # Setup margin, in ps, of the repairs after the tree and at global route
 # On the tile of runs/09 the worst path (read_index through the exponent look-up to read_exp) had 96 ps of slack on the
@@ -79,7 +81,7 @@ $$(eval $$(call openroad_stage,$(1),5_2_detail_route,5_1_global_route.odb,flow/d
 $(1)-route: $(1)-5_2_detail_route
 
 # Setup and hold repair on the extracted routes, and routing of the changed nets
-$$(eval $$(call openroad_stage,$(1),5_3_eco,5_2_detail_route.odb,flow/eco.tcl,$(BACKEND_COMMON) flow/extract.tcl,TOP_LAYER=$$($(1)_TOP_LAYER) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_REPAIR=$$($(1)_ECO_REPAIR) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),timing))
+$$(eval $$(call openroad_stage,$(1),5_3_eco,5_2_detail_route.odb,flow/eco.tcl,$(BACKEND_COMMON) flow/extract.tcl,TOP_LAYER=$$($(1)_TOP_LAYER) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_REPAIR=$$($(1)_ECO_REPAIR) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),timing))
 
 # Fill, supply connections, final database and DEF
 $$(eval $$(call openroad_stage,$(1),6_final,5_3_eco.odb,flow/finish.tcl,$(BACKEND_COMMON) flow/extract.tcl,,timing))

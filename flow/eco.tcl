@@ -103,8 +103,10 @@ global_route -start_incremental
 if {$repair} {
   set_max_fanout 24 [current_design]
   repair_design
-  repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal
+  # The setup margin covers the reroute: on the tile of runs/11 a threshold swap took read_exp[0] from -11.1 to +12.7 ps,
+  # and after the full reroute it read -0.2 ps.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -max_utilization $::env(MAX_UTILIZATION)
   detailed_placement -max_displacement {200 40}
 }
