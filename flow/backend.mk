@@ -97,11 +97,12 @@ $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/stamps/6_gds
 	  --lef $$($(1)_BLOCK_LEF)
 $(1)-gds: $(FLOW_BUILD)/$(1)/6_final.gds
 
-# Picture of the routed level
+# Picture of the routed level, reduced to 32 colours (ImageMagick), which takes the tile's from 260 to 51 kB
 runs/img/$(1)_routed.png: $(FLOW_BUILD)/$(1)/6_final.odb flow/save_image.tcl
 	@mkdir -p $$(dir $$@)
-	env QT_QPA_PLATFORM=offscreen INPUT=$$< IMAGE=$$@ WIDTH=$$(if $$(filter bank_tile,$(1)),700,800) \
+	env QT_QPA_PLATFORM=offscreen INPUT=$$< IMAGE=$(FLOW_BUILD)/$(1)/routed_full.png WIDTH=600 \
 	  $(OPENROAD) -no_splash -gui flow/save_image.tcl > $(FLOW_BUILD)/$(1)/logs/image_routed.log 2>&1
+	convert $(FLOW_BUILD)/$(1)/routed_full.png -colors 32 $$@
 endef
 
 # The top merges the routed tile's layout and reads its abstract
