@@ -194,9 +194,110 @@ equivalence pass. The one miss is the 0.2 ps at ``read_exp[0]``: the
 threshold swap had given it +12.7 ps before the reroute. ``708f520``
 sizes to a 20 ps setup margin in the ECO.
 
-RESULT_MARGIN
+ECO with a setup margin
+-----------------------
+
+With ``708f520`` the ECO's sizing took read_exp[0] to the 20 ps margin
+(three cells: one upsized, two threshold swaps, plus the one slew
+buffer and four hold buffers), and the full reroute counted 20,372,
+3,592, 2,745, 268, 153, 22, 19 and 19 markers, then none after its
+ninth iteration (46 minutes in all for the stage). Its extraction read:
+
+.. code-block:: text
+
+   eco SS: setup WNS 11.3 ps, TNS 0.0 ps, hold WNS 24.6 ps
+   eco FF: setup WNS 345.5 ps, TNS 0.0 ps, hold WNS 2.9 ps
+
+``signoff run signoff/bank_tile.toml --record`` on this tile (``-j 8``,
+23 minutes), with the tile's three pending rows removed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  design       14 of 14 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 161 s
+   PASS  coverage     3 of 3 items passed, 164 s
+   PASS  bench        15 of 15 items passed, 197 s
+   PASS  parasitics   3 of 3 items passed, 212 s
+   PASS  electrical   13 of 13 items passed, 214 s
+   PASS  slack        36 of 36 items passed, 220 s
+   PASS  corners      11 of 11 items passed, 224 s
+   PASS  crossings    2 of 2 items passed, 228 s
+   PASS  lvs          7 of 7 items passed, 265 s
+   PASS  rtl          6 of 6 items passed, 388 s
+   PASS  macros       11 of 11 items passed, 663 s
+   PASS  exceptions   3 of 3 items passed, 783 s
+   PASS  constrained  19 of 19 items passed, 783 s
+   PASS  clocks       10 of 10 items passed, 783 s
+   PASS  sdc          20 of 20 items passed, 784 s
+   PASS  gatesim      24 of 24 items passed, 1031 s
+   PASS  routing      6 of 6 items passed, 1122 s
+   PASS  power        3 of 3 items passed, 1148 s
+   PASS  ir           2 of 2 items passed, 1258 s
+   PASS  drc          3 of 3 items passed, 1304 s
+   PASS  mutants      2 of 2 items passed, 1356 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_step_cycles=16954 bench_lanes=8 bench_step_latency_cycles=17036 synth_cells=61561 die_area_um2=40626 core_area_um2=40563 cell_area_um2=10781 wire_length_um=7.428e+05 power_mw=74.393 period_ns=1.25 setup_slack_ns=0.011333 hold_slack_ns=0.002887 timed_endpoints=50320 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS bank_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Port skew at sign-off is 47.8 ps against 62.5 ps, clock latency
+374.7 ps, static IR 0.289% (VDD) against 0.5%, and 29 of 30 mutants
+(18 of 20 on control) are caught; 22, 90 and 95 survive as before.
+
+Top at global route
+-------------------
+
+The top was placed, given its tree and globally routed against this
+tile's views (port-register insertion 337.2 ps at SS), with the tie
+cells of ``b43e48d`` at the tiles' ``cfg_scale[31]`` pins. The tree
+stage balanced the tiles' clock pins with 287 buffers and inserted
+4,966 hold buffers. Global route had no overflow, and on its own
+estimate after repair read SS setup -75.9 ps (TNS -479.8 ps) and FF hold
+-15.6 ps. The worst setup endpoints:
+
+.. code-block:: text
+
+   u_sink_store/read_data[117]_reg/SI  -75.9 ps
+   u_tile2/scan_in[3]                  -71.6 ps
+   u_tile3/scan_in[3]                  -53.9 ps
+   u_tile2/scan_in[1]                  -46.0 ps
+   u_tile2/scan_in[0]                  -45.7 ps
+   u_tile3/scan_in[1]                  -41.9 ps
+   u_result_gather/u_output_gate/u_icg/ENA  -30.2 ps
+   u_reg_core/steps[8]_reg/D           -25.3 ps
+
+Most are scan paths in the functional mode, where the limits give each
+scan port 625 ps outside the block. The plan puts every scan port on
+the west edge of the north band, about 470 um (Manhattan) from the
+southern tiles' scan pins at x 233 um, y 124 um, and that route alone
+takes about 430 ps at SS through repeaters. So the sum of the outside's
+625 ps, the route and the tile's own share exceeds the period. Moving
+the southern tiles' scan ports to the south edge beside the spine would
+shorten that route to about 125 um, but it changes the plan's pin sides
+and has not been made. On a top placed against views of the tile's
+clock-tree stage, the southern tiles' ``scan_out`` paths failed the same
+way (-57.3 ps at ``scan_out[8]``); against the routed tile's views they
+are not among the twelve worst endpoints. The FF hold misses are inside ``u_reg_core`` (-15.6 ps,
+``query_drops[9]`` to ``query_drops[11]``), where the top's ECO does not
+repair (``attn_engine_ECO_REPAIR`` = 0).
+
+The top was not routed in detail this session: it needs about 80
+minutes of detailed routing and its sign-off about 35 GB run alone,
+which did not fit after the tile's sign-off.
 
 Not run
 -------
 
-NOT_RUN
+* Detailed routing, fill, GDS and sign-off of the top; flat timing and
+  scan shift across both levels on this tile.
+* The HB hold cells beyond the failed global route (see above).

@@ -222,6 +222,66 @@ them.
      - 0
      - not judged
      - 40,626 die, 57% used
+   * - ``11_tile_port_floor``, HB hold cells
+     - ``03a6a99`` with buffer pruning off
+     - ``bank_tile``
+     - global route (signal 11 in setup repair)
+     - +40.6 (tree)
+     - 0
+     - +5.9 FF (tree)
+     - not reached
+     - not reached
+     - 40,626 die
+   * - ``11_tile_port_floor``, route
+     - ``03a6a99``
+     - ``bank_tile``
+     - detailed route, clean
+     - +30.2 (global route)
+     - 0
+     - -27.1 FF (global route)
+     - 0
+     - 0
+     - 40,626 die, 55% used
+   * - ``11_tile_port_floor``, ECO on changed nets
+     - ``704fa5f`` with ``ECO_REROUTE`` = changed
+     - ``bank_tile``
+     - ECO route (245 markers after 10 iterations)
+     - +12.7 (ECO repair estimate)
+     - 0
+     -
+     - 0
+     - 245
+     - 40,626 die
+   * - ``11_tile_port_floor``, full ECO reroute
+     - ``704fa5f``
+     - ``bank_tile``
+     - sign-off (``SIGNOFF FAIL``: slack open, two stale pending rows)
+     - -0.2
+     - -0.2
+     - +2.9 FF
+     - 0
+     - 0
+     - 40,626 die, 10,781 cells
+   * - ``11_tile_port_floor``, ECO with 20 ps setup margin
+     - ``708f520``
+     - ``bank_tile``
+     - sign-off
+     - +11.3 (ECO extraction)
+     - 0
+     - +2.9 FF (ECO extraction)
+     - 0
+     - 0
+     - 40,626 die
+   * - ``11_tile_port_floor``, top
+     - ``1040a01``
+     - ``attn_engine``
+     - global route
+     - -75.9 (global route)
+     - -479.8
+     - -15.6 FF (global route)
+     - 0
+     - not reached
+     - 199,272 die, 85% used
 
 Records
 -------
@@ -248,6 +308,9 @@ Records
   margins on the tile, which meet timing on the routed tile's own
   extraction, and the crowded pin corner that keeps its route from
   closing.
+* ``11_tile_port_floor.rst``: port balancing to a fixed floor, which
+  empties the crowded corner; a clean tile route, the ECO's reroute in
+  full, and the tile's sign-off.
 
 ``signoff.csv`` holds the figures of each level's last complete sign-off
 run on a layout that ``make`` builds; ``signoff run --record`` writes it

@@ -9,8 +9,8 @@ bank_tile,excepted_endpoints,0
 bank_tile,exceptions,4
 bank_tile,hold_slack_ns,0.002887
 bank_tile,period_ns,1.25
-bank_tile,power_mw,74.3922
-bank_tile,setup_slack_ns,-0.000201
+bank_tile,power_mw,74.3928
+bank_tile,setup_slack_ns,0.011333
 bank_tile,synth_cells,61561
 bank_tile,timed_endpoints,50320
-bank_tile,wire_length_um,742807
+bank_tile,wire_length_um,742800
