@@ -301,3 +301,20 @@ Not run
 * Detailed routing, fill, GDS and sign-off of the top; flat timing and
   scan shift across both levels on this tile.
 * The HB hold cells beyond the failed global route (see above).
+
+Weaknesses
+----------
+
+* The ECO's resizer prints EST-0027 (no estimated parasitics, wire-load
+  models) before each repair: the routed nets are timed from the SPEF,
+  but the nets that its repairs create are estimated from wire-load
+  models until the reroute. Sign-off on the rerouted tile is what shows
+  that the four hold buffers and three sizings held.
+* The 56 ps floor rests on the routed tree landing nearer the mean than
+  the placement estimate. On this tile it did (estimate 54.5 ps below
+  the mean, sign-off port skew 47.8 ps), as on run 09's; that is two
+  cases, not a bound.
+* The walk in ``balance_ports.tcl`` finds 820 port registers where
+  sign-off counts 827; the seven others were not identified.
+* The full reroute makes the ECO stage about as long as detailed routing
+  (46 minutes on 8 threads).
