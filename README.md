@@ -87,7 +87,7 @@ What is open:
 | Scan chains shift end to end | every chain | 20 of 20 on the routed top with the routed tile's 4 | `make scan-shift` (`STAGE=6_final`) |
 | Static IR drop, top / tile | 1.5% / 0.5% | 1.30% / 0.289% | `runs/06_first_signoff.rst` (top), `runs/11_tile_port_floor.rst` (tile) |
 | DRC and LVS, tile | clean | both pass | `runs/11_tile_port_floor.rst` |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 19 of 19 steps pass, 18 minutes beside a tile route on 8 threads (tile flow through placement 15.5 minutes, beside the simulations) | `make ci` |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 19 of 19 steps pass, 17 minutes on an otherwise idle machine | `make ci` |
 
 Each figure comes from the run named beside it. The placed figures of
 the top are from the freeze runs of commits `51b382c` to `85ce010`; the
@@ -97,7 +97,7 @@ from `runs/08_routed_top_and_parasitics.rst` (flow of `ff24abd`); the
 top's global route and the tile's route, sign-off, port skew, IR, DRC,
 LVS and mutant figures from `runs/11_tile_port_floor.rst` (tile: flow of
 `708f520`; top: flow of `1040a01`); the bench and coverage figures from
-the RTL of `ef8bb7c`; and the CI figure from a fresh clone of `ef94081`.
+the RTL of `ef8bb7c`; and the CI figure from a fresh clone of `71904d5`.
 
 ## Using it
 
