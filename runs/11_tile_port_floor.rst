@@ -291,7 +291,7 @@ are not among the twelve worst endpoints. The FF hold misses are inside ``u_reg_
 ``query_drops[9]`` to ``query_drops[11]``), where the top's ECO does not
 repair (``attn_engine_ECO_REPAIR`` = 0).
 
-The top was not routed in detail this session: it needs about 80
+The top was not routed in detail in this run: it needs about 80
 minutes of detailed routing and its sign-off about 35 GB run alone,
 which did not fit after the tile's sign-off.
 
