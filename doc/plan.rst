@@ -434,7 +434,13 @@ to 84 um through the channel. All tile signal pins are
 on its east edge, with the crossbar group in the southern third. The north
 edge of the die carries append, query and result from west to east in the
 order of the project's pin file; the west edge carries the register port,
-``rst_n`` and the scan pins.
+``rst_n``, ``scan_en``, ``scan_mode`` and the top's own chains (16 to 19).
+The tiles' chains (0 to 15) have their pins on the south edge in the spine,
+west of the sink macro, because the tile scan pins stand 124 um and 236 um
+up the spine. From the west edge of the band their wire ran about 470 um,
+and the half period that the functional mode leaves inside the top was
+72 ps short. The top's chains start and end at the flops nearest their
+pins, and their hops into the chain's band are register to register.
 
 Tiles route on M1 to M6 and have supply pins on M6. The top routes signals
 up to M7 and runs its grid on M7, M8 and M9. The static drop limit of 2%

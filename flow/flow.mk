@@ -24,6 +24,7 @@ bank_tile_SDC_FILES := $(bank_tile_SDC) constraints/bank_tile.ports.sdc constrai
 bank_tile_HARD_BLOCKS :=
 bank_tile_BLOCK_VIEWS :=
 bank_tile_SCAN_CHAINS := clk {0 1 2 3}
+bank_tile_SCAN_PORT_ENDS := 0
 bank_tile_DENSITY := 0.60
 bank_tile_MAX_UTILIZATION := 85
 
@@ -37,6 +38,8 @@ attn_engine_SDC_FILES := $(attn_engine_SDC) constraints/attn_engine.crossings.sd
 attn_engine_HARD_BLOCKS := bank_tile
 attn_engine_BLOCK_VIEWS := $(addprefix $(FLOW_BUILD)/bank_tile/abstract/bank_tile,.lef _SS.lib _TT.lib _FF.lib _SS.insertion)
 attn_engine_SCAN_CHAINS := clk {16 17 18} reg_clk {19}
+# The top's chains start and end at the flops nearest their pins (flow/scan_chains.tcl)
+attn_engine_SCAN_PORT_ENDS := 1
 attn_engine_DENSITY := 0.60
 # The tiles count in the top's utilization, so its limit for repair is high
 attn_engine_MAX_UTILIZATION := 95
@@ -110,7 +113,7 @@ $$(eval $$(call openroad_stage,$(1),2_4_pdn,2_3_pins.odb,$$($(1)_PDN),,))
 $$(eval $$(call openroad_stage,$(1),3_1_global_place,2_4_pdn.odb,flow/global_place.tcl,,PLACE_DENSITY=$$($(1)_DENSITY),timing))
 
 # Scan chains stitched by location
-$$(eval $$(call openroad_stage,$(1),3_2_scan_chains,3_1_global_place.odb,flow/scan_chains.tcl,,SCAN_CHAINS="$$($(1)_SCAN_CHAINS)"))
+$$(eval $$(call openroad_stage,$(1),3_2_scan_chains,3_1_global_place.odb,flow/scan_chains.tcl,,SCAN_CHAINS="$$($(1)_SCAN_CHAINS)" SCAN_PORT_ENDS=$$($(1)_SCAN_PORT_ENDS)))
 
 # Electrical and setup repair
 $$(eval $$(call openroad_stage,$(1),3_3_resize,3_2_scan_chains.odb,flow/resize.tcl,,MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION),timing))

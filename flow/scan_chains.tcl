@@ -135,12 +135,48 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# Domain flop nearest a pin, left out of the list that names it
+proc take_nearest {list_name bterm} {
+  upvar $list_name flops
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set inst [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  return $inst
+}
+
 # Cut each domain into bands, one chain each, and stitch them from scan_in to scan_out
 dict for {clock ports} $chains_by_clock {
   if {![dict exists $domains $clock]} {
     error "no scan flops on clock $clock"
   }
-  foreach port $ports band [bands [dict get $domains $clock] [llength $ports]] {
+
+  # Take each chain's first and last flops from beside its scan pins, where the level asks for it
+  # The top's southern band lies 300 um from its pins, and the wire from scan_in to its first flop took the port's
+  # whole budget. The hops from the ends into the band are register to register and have the full period.
+  set flops [dict get $domains $clock]
+  set heads {}
+  set tails {}
+  if {[info exists ::env(SCAN_PORT_ENDS)] && $::env(SCAN_PORT_ENDS)} {
+    foreach port $ports {
+      dict set heads $port [take_nearest flops [$block findBTerm "scan_in\[$port\]"]]
+      dict set tails $port [take_nearest flops [$block findBTerm "scan_out\[$port\]"]]
+    }
+  }
+  foreach port $ports band [bands $flops [llength $ports]] {
     set scan_in [$block findBTerm "scan_in\[$port\]"]
     set scan_out [$block findBTerm "scan_out\[$port\]"]
 
@@ -154,7 +190,11 @@ dict for {clock ports} $chains_by_clock {
       set net [odb::dbNet_create $block "scan_in_$port"]
       $scan_in connect $net
     }
-    foreach flop [branch_order $band $pin_side] {
+    set order [branch_order $band $pin_side]
+    if {[dict exists $heads $port]} {
+      set order [list [dict get $heads $port] {*}$order [dict get $tails $port]]
+    }
+    foreach flop $order {
       [$flop findITerm SI] connect $net
       set output [$flop findITerm QN]
       set net [$output getNet]
@@ -170,7 +210,7 @@ dict for {clock ports} $chains_by_clock {
     $scan_out disconnect
     $scan_out connect $net
     remove_dead_drivers $old_net
-    puts "chain $port on $clock: [llength $band] flops, from and to the $pin_side side"
+    puts "chain $port on $clock: [llength $order] flops, from and to the $pin_side side"
   }
 }
 

@@ -301,10 +301,17 @@ def check_top(block, check):
     centre = clock and pin_side(block, clock[1]) == "north" and abs((clock[1][0] + clock[1][2]) / 2 - DIE_WIDTH / 2) <= 1.0
     check.expect(bool(centre), "clk on the north edge at the centre")
 
-    # Register port, reset and test pins on the west edge, in the band
-    west = {name: box for name, box in pins.items() if re.match(r"^(reg_|scan_|rst_n$)", name)}
+    # Register port, reset and top test pins on the west edge, in the band
+    tile_chain = re.compile(r"^scan_(in|out)\[(\d|1[0-5])\]$")
+    west = {name: box for name, box in pins.items() if re.match(r"^(reg_|scan_|rst_n$)", name) and not tile_chain.match(name)}
     wrong = [name for name, box in west.items() if not box or pin_side(block, box[1]) != "west" or box[1][1] < BAND_BOTTOM]
-    check.expect(west and not wrong, f"{len(west)} register, reset and test pins on the west edge of the band ({len(wrong)} elsewhere)")
+    check.expect(west and not wrong, f"{len(west)} register, reset and top test pins on the west edge of the band ({len(wrong)} elsewhere)")
+
+    # Tile chains' test pins on the south edge, in the spine
+    south = {name: box for name, box in pins.items() if tile_chain.match(name)}
+    wrong = [name for name, box in south.items()
+             if not box or pin_side(block, box[1]) != "south" or box[1][0] < SPINE[0] or box[1][2] > SPINE[1]]
+    check.expect(len(south) == 32 and not wrong, f"{len(south)} tile chain pins on the south edge of the spine ({len(wrong)} elsewhere)")
     return tiles + sinks
 
 
