@@ -269,12 +269,21 @@ def check_top(block, check):
         good = want and abs(x1 - want[0]) <= PLACE_TOLERANCE and abs(y1 - want[1]) <= PLACE_TOLERANCE and inst.getOrient() == want[2]
         check.expect(good, f"{inst.getName()} at ({x1:.3f}, {y1:.3f}) {inst.getOrient()}, planned {want}")
 
-    # Sink macros stacked at the spine's south end, against its east side, pins facing west
+    # Sink macros against the spine's east side, pins facing west, one at the south end and neither beside a tile's pins
+    east_pins = []
+    for inst in tiles:
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getMTerm().getSigType() == "SIGNAL":
+                px1, py1, px2, py2 = box_um(block, iterm.getBBox())
+                if abs(px1 - SPINE[1]) <= FLUSH:
+                    east_pins.append((py1, py2))
     for index, inst in enumerate(sorted(sinks, key=lambda inst: inst.getBBox().yMin())):
         x1, y1, x2, y2 = box_um(block, inst.getBBox())
-        good = abs(x2 - SPINE[1]) <= FLUSH and inst.getOrient() == "R0" and y1 < 2 * (y2 - y1) * (index + 1)
+        good = abs(x2 - SPINE[1]) <= FLUSH and inst.getOrient() == "R0" and (index > 0 or y1 <= FLUSH)
         check.expect(good, f"{inst.getName()} at ({x1:.2f}, {y1:.2f}) {inst.getOrient()} against the spine's east side, pins west")
         check.expect(x1 - SPINE[0] >= 27.0, f"{inst.getName()} leaves {x1 - SPINE[0]:.2f} um of the spine open")
+        covered = [pin for pin in east_pins if pin[1] > y1 and pin[0] < y2]
+        check.expect(not covered, f"{inst.getName()} beside no tile pin ({len(covered)} covered)")
 
     # No top cell in the plain channels
     inside = []
@@ -335,6 +344,14 @@ def inject(block, fault):
             odb.dbBox_destroy(box)
             odb.dbBox_create(bpin, layer, 0, 100 * units, 240, 100 * units + 24)
         print(f"inject: {bterm.getName()} moved to the west edge at y = 100 um")
+    elif fault == "stacked-sink":
+        sinks = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"),
+                       key=lambda inst: inst.getBBox().yMin())
+        victim = sinks[-1]
+        below = sinks[0].getBBox()
+        victim.setPlacementStatus("PLACED")
+        victim.setLocation(victim.getLocation()[0], below.yMax())
+        print(f"inject: {victim.getName()} stacked on {sinks[0].getName()} at the spine's south end")
 
 
 def main():
@@ -344,7 +361,7 @@ def main():
     )
     parser.add_argument("database")
     parser.add_argument("--level", choices=["bank_tile", "attn_engine"], required=True)
-    parser.add_argument("--inject", choices=["moved-macro", "moved-pin"], help="deliberate fault, to see the check fail")
+    parser.add_argument("--inject", choices=["moved-macro", "moved-pin", "stacked-sink"], help="deliberate fault, to see the check fail")
     parser.add_argument("--frozen", action="store_true", help="hold the tile to the utilization target of RTL freeze")
     parser.add_argument("--global", dest="global_placement", action="store_true", help="a global placement, not yet legalized")
     options = parser.parse_args()
