@@ -6,7 +6,9 @@ source flow/corners.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Balance the leaf clusters and the tiles' clock pins against the tiles' port registers
+# Split long clock wires, then balance the leaf clusters and the tiles' clock pins against the tiles' port registers
+source flow/clock_repeaters.tcl
+estimate_parasitics -placement
 source flow/balance_clock.tcl
 detailed_placement -max_displacement {1500 300}
 

@@ -39,24 +39,26 @@ bank_tile_CTS_SCRIPT := flow/cts.tcl
 bank_tile_CTS_INPUTS := flow/balance_ports.tcl flow/boundary.tcl
 attn_engine_CTS_INPUT := 4_0_tree.odb
 attn_engine_CTS_SCRIPT := flow/attn_engine.cts.tcl
-attn_engine_CTS_INPUTS := flow/balance_clock.tcl flow/boundary.tcl
+attn_engine_CTS_INPUTS := flow/clock_repeaters.tcl flow/balance_clock.tcl flow/boundary.tcl
 
 # Whether the ECO stage repairs the routed level
 # The stage times the routed level from its own extraction (flow/extract.tcl), which gives sign-off's slack, and repairs
 # slew, setup by sizing, and hold, when the routed level misses setup or hold. Without repair it only routes again around
 # the markers that detailed routing left.
-# The top's hold misses come from its clock tree's skew, and its hold repair inserted delay cells for over an hour without
-# ending, so the top goes to fill unrepaired until its balanced tree is through a routed run.
+# On the top's first balanced tree, with hold misses of 60 to 90 ps, the ECO's hold repair inserted delay cells for over an
+# hour without ending. The tree of runs/12 left -4.7 ps of hold at global route, so the top repairs too.
 bank_tile_ECO_REPAIR := 1
-attn_engine_ECO_REPAIR := 0
+attn_engine_ECO_REPAIR := 1
 
 # Which wires the ECO stage routes again: the changed nets and their neighbours, or all
 # After a repair of a few hundred cells the ECO on changed nets stalled at 381 markers (runs/09); a full route on the kept
 # guides is the fallback for such a repair. On the tile of runs/11 a repair of 6 cells (one buffer, one threshold swap,
 # four hold buffers) moved 29 and left 120 nets to route; the router kept 245 markers through its last 7 iterations,
 # where the same level had routed clean from its guides. So the tile routes again in full.
+# On the top of runs/12 the reroute of the changed nets stopped twice on DRT-1231 at untouched flops' pins, so it routes
+# again in full as well (its detailed route took 25 minutes).
 bank_tile_ECO_REROUTE := all
-attn_engine_ECO_REROUTE := changed
+attn_engine_ECO_REROUTE := all
 
 # Whether global routing after repair reroutes only the changed nets
 bank_tile_INCREMENTAL_ROUTE := 1

@@ -127,8 +127,27 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     if {$input eq "" || [$input getNet] eq "NULL"} {
       continue
     }
+    # Delay only the cluster's registers where the driver also feeds buffers, gates or blocks
+    # A buffer ahead of such a driver delays its whole subtree: on the top one early register beside seven leaf buffers
+    # put two buffers ahead of 60 registers of u_reg_core, 58 ps after the mean at SS.
+    set load_pins [list [sta::find_pin $name/[[$input getMTerm] getName]]]
+    set register_pins {}
+    set mixed 0
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_register [$iterm getInst]]} {
+        lappend register_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      } else {
+        set mixed 1
+      }
+    }
+    if {$mixed} {
+      set load_pins $register_pins
+    }
     lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell $balance_buffer -load_pins [sta::find_pin $name/[[$input getMTerm] getName]] \
+    insert_buffer -buffer_cell $balance_buffer -load_pins $load_pins \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
     incr balance_count
