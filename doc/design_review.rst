@@ -63,8 +63,10 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - Sink macros beside the crossbar leave 6.6 um of the spine open
        where about 1,280 nets must cross.
      - high
-     - The sink macros stand one above the other at the spine's south end,
-       leaving at least 27 um of the 44 um spine open.
+     - The sink macros stand against the spine's east side, leaving at
+       least 27 um of the 44 um spine open. One is at the south end and
+       the other above the north tiles' pins, since a stacked pair
+       covered the south-east tile's pins (runs/08).
      - Top global route: no overflow in the spine
    * - R7
      - With dependent queries, query intake, append and a four-values-a-

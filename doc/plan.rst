@@ -402,8 +402,9 @@ north band up. The outline never grows afterwards.
        path, result gather; register port at the west end
    * - Spine
      - x 233.28 to 277.28, below the band
-     - sequencer and crossbar at the centre height, sink macros at the
-       south end, query, write and result buses
+     - sequencer and crossbar at the centre height, one sink macro at
+       the south end and one above the north tiles' pins (both against
+       the east side), query, write and result buses
    * - ``u_tile0`` (R0)
      - 233.28 by 174.15 at (0, 186.15)
      - bank 0, head 0
@@ -436,7 +437,7 @@ edge of the die carries append, query and result from west to east in the
 order of the project's pin file; the west edge carries the register port,
 ``rst_n``, ``scan_en``, ``scan_mode`` and the top's own chains (16 to 19).
 The tiles' chains (0 to 15) have their pins on the south edge in the spine,
-west of the sink macro, because the tile scan pins stand 124 um and 236 um
+west of the southern sink macro, because the tile scan pins stand 124 um and 236 um
 up the spine. From the west edge of the band their wire ran about 470 um,
 and the half period that the functional mode leaves inside the top was
 72 ps short. The top's chains start and end at the flops nearest their
