@@ -239,6 +239,21 @@ foreach name [expr {$reroute_all ? {} : [dict keys $changed_cells]}] {
 }
 puts "eco: [dict size $changed_cells] changed cells; wires of $neighbours nets on them and their neighbours dropped"
 
+# Keep M7 off the first tracks inside each hardened block's east and west edges
+# A via down to M6 there lands on the block's M6 supply straps, which reach its edge. On the top of runs/12 the router left
+# one such short (u_tile2 and VDD at x 233.14 to 233.28 um) through all twenty iterations of detailed routing and the ECO.
+set edge_keepout [ord::microns_to_dbu 0.3]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $blocks} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge_keepout}] [$box yMax]
+  odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $edge_keepout}] [$box yMin] [$box xMax] [$box yMax]
+  puts "eco: M7 kept 0.3 um off the east and west edges of [$inst getName]"
+}
+
 # Route the unrouted nets; where the router stops on a pin without access point (DRT-1231), drop that pin's net too and route
 # again, up to three times, on the same guides. The pins are read from the stage's log. With a second incremental global route
 # between attempts, the tile's second attempt began with 26,561 markers and stalled at 381.
