@@ -282,6 +282,16 @@ them.
      - 0
      - not reached
      - 199,272 die, 85% used
+   * - ``12_top_scan_ports_and_tree``
+     - ``d08e6ea``
+     - ``attn_engine``
+     - sign-off
+     - +39.2
+     - 0
+     - -2.1 FF (2 endpoints)
+     - 0
+     - 0
+     - 199,272 die
 
 Records
 -------
@@ -311,6 +321,9 @@ Records
 * ``11_tile_port_floor.rst``: port balancing to a fixed floor, which
   empties the crowded corner; a clean tile route, the ECO's reroute in
   full, and the tile's sign-off.
+* ``12_top_scan_ports_and_tree.rst``: the tile chains' pins on the south
+  edge, the top tree's balancing and clock repeaters, the routed top,
+  and its first complete sign-off run.
 
 ``signoff.csv`` holds the figures of each level's last complete sign-off
 run on a layout that ``make`` builds; ``signoff run --record`` writes it

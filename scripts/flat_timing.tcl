@@ -251,7 +251,7 @@ if {[catch {
   report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew input_pins} -digits 2
   puts "Worst hold path of the whole design"
   report_checks -path_delay min -format full_clock_expanded -fields {fanout capacitance slew input_pins} -digits 2
-  sta::redirect_file_append_end
+  sta::redirect_file_end
 
   # Clock arrival at a register's clock pin, midway between early and late
   proc arrival {pin} {

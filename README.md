@@ -19,7 +19,7 @@ the east end, and the logic band below.
 ## Status
 
 The bank tile is **signed off** (`SIGNOFF PASS`); the top, and so the
-design, is **not**. RTL freeze was declared on the RTL of
+design, is **not** (two checks miss). RTL freeze was declared on the RTL of
 commit `ef8bb7c`; `528efac` changed it twice, each for a failing sign-off
 check (`runs/07_clean_tile_route.rst`): the reciprocal no longer keeps a
 divisor bit that is always 1 (`rtl`), and the score store's overlap
@@ -45,23 +45,28 @@ instead of 592, and detailed routing ended clean after 9 iterations in
 20 ps setup margin, and routes the tile again in full on its guides,
 since a reroute of only the changed nets kept 245 markers.
 
+The top (flow of `d08e6ea`, `runs/12_top_scan_ports_and_tree.rst`) is
+routed and has been through a complete `signoff run`, which ends
+`SIGNOFF FAIL` with two misses: hold at FF (-2.1 ps on 2 endpoints) and
+static IR drop. Every other check passes, setup among them (+39.2 ps),
+port skew (42.1 ps against 62.5 ps), DRC, LVS, routing, gate-level
+simulation, electrical limits and the levels check. The tiles' scan
+chains now have their pins on the south edge in the spine, because from
+the west edge their wires took the whole functional-mode budget.
+
 What is open:
 
-- The top. It is placed, given its tree and globally routed against the
-  signed-off tile's views, with no overflow (`runs/11_tile_port_floor.rst`),
-  but not yet routed in detail or signed off on a layout that `make`
-  builds. At global route it reads SS setup -75.9 ps, mostly scan paths
-  in the functional mode: the plan puts every scan port on the west edge
-  of the north band, about 470 um from the southern tiles' scan pins,
-  and that route with the 625 ps that the limits give the outside
-  exceeds the period. FF hold reads -15.6 ps inside `u_reg_core`. Every
-  sign-off figure of the top in the table below is from
-  `runs/06_first_signoff.rst`.
-- Boundary skew between the levels (design review R11) is measured only
-  on the top of run 06.
+- Top hold at FF, -2.1 ps on 2 endpoints in both modes
+  (`u_step_control/sink_count[0]_reg` to
+  `u_append_path/sink_exp_token[0]_reg`), after the ECO's full reroute.
+- Top static IR drop: 2.04% (VDD) and 2.08% (VSS) against 1.5%, worst
+  over `u_tile3`; not yet diagnosed.
+- Flat timing on this top: FF hold -11.8 ps over 54 endpoints, and
+  boundary skew (R11) up to 101.2 ps at SS against 20 ps. The shift
+  mode's flat run had not finished when this was written.
 - Cell counts stay 2.5 times the plan.
-- Mutants 22, 90 and 95 survive (argued unreachable or unobservable
-  under the specified reset length, not proven).
+- Mutants 22, 90 and 95 survive in the tile (argued unreachable or
+  unobservable under the specified reset length, not proven).
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -69,11 +74,12 @@ What is open:
 | Core clock after the tile's tree and global route, SS setup / FF hold | no violation | -23.4 ps / +0.8 ps (global-route parasitics) | `runs/04_freeze_outline.rst` |
 | Core clock at sign-off, tile: setup / hold, both modes, SS to FF | no violation | +11.3 ps / +2.9 ps | `runs/11_tile_port_floor.rst` |
 | Port-register skew at sign-off, tile | 62.5 ps | 47.8 ps | `runs/11_tile_port_floor.rst` |
-| Core clock at sign-off, top: setup / hold | no violation | -353 ps (scan input into `u_tile3`) / -196 ps (786 endpoints) | `runs/06_first_signoff.rst` |
-| Flat timing of both levels, SS setup / hold | no violation | -377 ps / -66 ps | `runs/06_first_signoff.rst` |
-| Skew between the levels' boundary registers (R11) | 20 ps | 199 ps at SS, 149 ps at FF | `runs/06_first_signoff.rst` |
-| Global route overflow, tile / top | 0 | 0 / 0 | `runs/11_tile_port_floor.rst` (both) |
-| Router markers, tile / top | 0 | 0 / 1,175 after 19 iterations | `runs/11_tile_port_floor.rst` (tile), `runs/08_routed_top_and_parasitics.rst` (top) |
+| Core clock at sign-off, top: setup / hold, both modes, SS to FF | no violation | +39.2 ps / -2.1 ps (2 endpoints, open) | `runs/12_top_scan_ports_and_tree.rst` |
+| Port-register skew at sign-off, top | 62.5 ps | 42.1 ps | `runs/12_top_scan_ports_and_tree.rst` |
+| Flat timing of both levels, func setup SS / hold SS, FF | no violation | +11.3 ps / +10.5 ps, -11.8 ps (54 endpoints, open) | `runs/12_top_scan_ports_and_tree.rst` |
+| Skew between the levels' boundary registers (R11) | 20 ps | 101.2 ps at SS, 39.0 ps at FF (open) | `runs/12_top_scan_ports_and_tree.rst` |
+| Global route overflow, tile / top | 0 | 0 / 0 | `runs/11_tile_port_floor.rst` (tile), `runs/12_top_scan_ports_and_tree.rst` (top) |
+| Router markers, tile / top | 0 | 0 / 0 | `runs/11_tile_port_floor.rst` (tile), `runs/12_top_scan_ports_and_tree.rst` (top) |
 | Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | bench `test=workload` |
 | Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair | `make latency` |
 | Tile cells (ceiling 1.5 x 50,000) | 75,000 | 61,570 after synthesis (plan 25,000) | `runs/07_clean_tile_route.rst` |
@@ -84,20 +90,21 @@ What is open:
 | Tile utilization at RTL freeze | 53% | 53.1% placed | `runs/04_freeze_outline.rst` |
 | Plain channels between tiles | 12 um | 11.98 um | `make targets` on the freeze placement |
 | SLVT share over all levels | 25% of cells | 7.5% (placed) | `make targets` on the freeze placement |
-| Scan chains shift end to end | every chain | 20 of 20 on the routed top with the routed tile's 4 | `make scan-shift` (`STAGE=6_final`) |
-| Static IR drop, top / tile | 1.5% / 0.5% | 1.30% / 0.289% | `runs/06_first_signoff.rst` (top), `runs/11_tile_port_floor.rst` (tile) |
-| DRC and LVS, tile | clean | both pass | `runs/11_tile_port_floor.rst` |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 19 of 19 steps pass, 17 minutes on an otherwise idle machine | `make ci` |
+| Scan chains shift end to end | every chain | 20 of 20 on the routed top, 4 of 4 in the tile | `make scan-shift` (`STAGE=6_final`) on the top of `runs/12_top_scan_ports_and_tree.rst` |
+| Static IR drop, top / tile | 1.5% / 0.5% | 2.08% (open) / 0.289% | `runs/12_top_scan_ports_and_tree.rst` (top), `runs/11_tile_port_floor.rst` (tile) |
+| DRC and LVS, tile / top | clean | both pass at both levels | `runs/11_tile_port_floor.rst`, `runs/12_top_scan_ports_and_tree.rst` |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 19 of 19 steps pass, 16 minutes beside a routing run | `make ci` |
 
 Each figure comes from the run named beside it. The placed figures of
 the top are from the freeze runs of commits `51b382c` to `85ce010`; the
-top's routed, sign-off and flat-timing figures from
-`runs/06_first_signoff.rst` (flow of `6089eec`); the top's router markers
-from `runs/08_routed_top_and_parasitics.rst` (flow of `ff24abd`); the
-top's global route and the tile's route, sign-off, port skew, IR, DRC,
-LVS and mutant figures from `runs/11_tile_port_floor.rst` (tile: flow of
-`708f520`; top: flow of `1040a01`); the bench and coverage figures from
-the RTL of `ef8bb7c`; and the CI figure from a fresh clone of `71904d5`.
+top's global route, routing, sign-off, flat-timing, boundary-skew, IR and
+scan-shift figures from `runs/12_top_scan_ports_and_tree.rst` (flow of
+`d08e6ea`, against the tile of `708f520`, with the flat-timing script of
+the commit that records them); the tile's route, sign-off, port skew, IR,
+DRC, LVS and mutant figures from `runs/11_tile_port_floor.rst` (flow of
+`708f520`); the bench and coverage figures from the RTL of `ef8bb7c`; and
+the CI figure from a fresh clone of `846f73e` (19 of 19 steps, 16
+minutes).
 
 ## Using it
 
