@@ -204,7 +204,8 @@ this top read:
      - -11.8 (54 endpoints)
      - 39.0 (into ``u_tile1``), limit 20
 
-The shift mode had not finished when this record was written.
+In the shift mode the same run read setup +654.2 ps and hold +10.5 ps at
+SS, and setup +948.6 ps and hold -11.8 ps (the same 54 endpoints) at FF.
 ``make scan-shift`` passed on both levels (4 chains in the tile, 20 in
 the top, longest 2,959 flops), and ``make targets`` ended OPEN with
 the three cell-count rows only.

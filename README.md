@@ -63,7 +63,7 @@ What is open:
   over `u_tile3`; not yet diagnosed.
 - Flat timing on this top: FF hold -11.8 ps over 54 endpoints, and
   boundary skew (R11) up to 101.2 ps at SS against 20 ps. The shift
-  mode's flat run had not finished when this was written.
+  mode's flat run shows the same 54 FF hold endpoints.
 - Cell counts stay 2.5 times the plan.
 - Mutants 22, 90 and 95 survive in the tile (argued unreachable or
   unobservable under the specified reset length, not proven).
