@@ -93,8 +93,13 @@ its straps. It uses the same feed points (``signoff/attn_engine.bumps.toml``,
 a 1.6 um box on M9 at each point), the cell power of the top's last
 sign-off run (``power/instances.tsv``), the tile's power from the tile's
 run (``power_mw`` in its ``report.json``) and 2 mW more for each sink
-memory, as the sign-off configuration counts them. Layer resistances are
-the platform's (``setRC.tcl``), with M7's sheet resistance for M8 and M9.
+memory, as the sign-off configuration counts them. Each layer's sheet
+resistance and each cut's resistance come from the platform's RC table
+(``setRC.tcl``), with M7's sheet resistance for M8 and M9. No Liberty is
+read, because with one loaded the solver's drop changed with the SDC
+although every instance's power was given. With ``WHOLE_STRAPS=1`` the
+tile's LEF is read unchanged, and the script then gives the sign-off
+figure (2.043% against 2.0443% at the same point in ``u_tile3``).
 
 The worst drop of each net over every instance terminal is judged against
 1.5% of 0.7 V. Each tile's pieces still meet at the one node that the
@@ -105,6 +110,7 @@ run covers that part of the budget (0.5%).
 
    make ir-top          # both nets, about 5 minutes
    make ir-top-fault    # each net fed from its first bump alone, which must fail
+   WHOLE_STRAPS=1 REPORT_DIR=build/reports/ir_top_whole openroad -exit scripts/ir_top.tcl
 
 Design targets
 --------------

@@ -292,6 +292,26 @@ them.
      - 0
      - 0
      - 199,272 die
+   * - ``13_tile_clock_pins_and_ir``
+     - ``672c6f0``
+     - ``attn_engine``
+     - sign-off
+     - +52.6
+     - 0
+     - +6.0 FF
+     - 0
+     - 0
+     - 199,272 die
+   * - ``14_top_ir_model``
+     - ``672c6f0`` (layout), ``scripts/ir_top.tcl`` of this record
+     - ``attn_engine``
+     - static IR (``make ir-top``)
+     -
+     -
+     -
+     -
+     -
+     - 1.021% VDD, 1.345% VSS
 
 Records
 -------
@@ -328,6 +348,9 @@ Records
   pins and a larger ECO hold margin, which close the top's timing at
   sign-off and in flat timing; where sign-off's IR figure of the top
   comes from, and the project's own IR model of the top.
+* ``14_top_ir_model.rst``: the project's IR model of the top brought to
+  sign-off's resistances and power, where it passes; the tile's ECO
+  stage rebuilt byte for byte.
 
 ``signoff.csv`` holds the figures of each level's last complete sign-off
 run on a layout that ``make`` builds; ``signoff run --record`` writes it

@@ -19,6 +19,7 @@ set report_dir [setting REPORT_DIR build/reports/ir_top]
 set limit_pct [setting LIMIT_PCT 1.5]
 set piece_um [setting PIECE_UM 5.4]
 set fault [setting FAULT ""]
+set whole_straps [setting WHOLE_STRAPS 0]
 set supply 0.7
 set sink_mw 2.0
 file mkdir $report_dir
@@ -27,8 +28,8 @@ file delete -force $summary_file
 set_thread_count [setting THREADS 4]
 
 # Stop on a missing input
-set tile_lib [file dirname $tile_lef]/bank_tile_TT.lib
-foreach file [list $def_file $tile_lef $tile_lib $tile_report $power_table $bumps_file] {
+set rc_table $kit_dir/setRC.tcl
+foreach file [list $def_file $tile_lef $tile_report $power_table $bumps_file $rc_table] {
   if {![file readable $file]} {
     error "ir_top: missing input $file"
   }
@@ -121,26 +122,44 @@ foreach lef $kit_cell_lefs {
 foreach macro $kit_macros {
   read_lef [kit_macro_lef $macro]
 }
-read_lef $cut_lef
+# Read the tile's LEF unchanged with WHOLE_STRAPS=1, which gives the model that sign-off solves
+if {$whole_straps} {
+  read_lef $tile_lef
+} else {
+  read_lef $cut_lef
+}
 read_def $def_file
 set block [ord::get_db_block]
 
-# Read the typical corner and the constraints; every instance's power is set below
-# Without the SDC the solver's voltages came out meaningless here (drops over 100%), so it is read though power is given.
-foreach lib [kit_cell_libs TT] {
-  read_liberty $lib
+# Give each layer its sheet resistance and each cut its resistance from the kit's RC table
+# The table gives ohms per um of a minimum-width wire, so the sheet figure is that times the minimum width. M8 and M9
+# are missing from it and take M7's sheet resistance, V9 takes V8's. The solver reads these from the technology itself.
+# No Liberty is read. With one loaded, the solver's drop changed with the SDC though every instance's power is set
+# below (whole tile straps: 2.04% without Liberty, 2.54% with Liberty and the functional SDC, 97% with Liberty alone).
+set tech [ord::get_db_tech]
+set handle [open $rc_table]
+set table [read $handle]
+close $handle
+set ohms {}
+foreach {match layer value} [regexp -all -inline -line {^set_layer_rc -layer (M\d) -resistance (\S+)} $table] {
+  set width [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
+  dict set ohms $layer [expr {$value * 1000.0 * $width}]
 }
-foreach macro $kit_macros {
-  read_liberty [kit_macro_lib $macro]
+foreach {match layer value} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} $table] {
+  dict set ohms $layer [expr {$value * 1000.0}]
 }
-read_liberty $tile_lib
-read_sdc constraints/attn_engine.func.sdc
-
-# Take the platform's layer resistances, and M7's sheet resistance for M8 and M9, which the platform leaves out
-source $kit_dir/setRC.tcl
-set sheet [expr {1.25311E-02 / 0.032}]
-set_layer_rc -layer M8 -resistance [expr {$sheet * 0.04}]
-set_layer_rc -layer M9 -resistance [expr {$sheet * 0.04}]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+  if {![dict exists $ohms $layer]} {
+    error "ir_top: no resistance for $layer in $rc_table"
+  }
+}
+dict set ohms M8 [dict get $ohms M7]
+dict set ohms M9 [dict get $ohms M7]
+dict set ohms V9 [dict get $ohms V8]
+dict for {layer value} $ohms {
+  [$tech findLayer $layer] setResistance $value
+}
+puts "ir_top: resistances (ohm per square, ohm per cut) [dict map {layer value} $ohms {format %.4g $value}]"
 
 # Count each cell at its workload power from the top's power table, the tiles at their run's power, and the sink
 # memories with the specification's 2 mW on top, as the top's sign-off configuration counts them
@@ -272,8 +291,12 @@ foreach net {VDD VSS} {
 }
 lappend lines "Result: [expr {$failed ? "FAIL" : "PASS"}]"
 set handle [open $summary_file w]
-puts $handle [format "Static IR of attn_engine, each tile at its run's power on %d strap pieces of about %.1f um" \
-  [expr {$piece_count / 2}] $piece_um]
+if {$whole_straps} {
+  puts $handle "Static IR of attn_engine, each tile at its run's power on its whole straps"
+} else {
+  puts $handle [format "Static IR of attn_engine, each tile at its run's power on %d strap pieces of about %.1f um" \
+    [expr {$piece_count / 2}] $piece_um]
+}
 puts $handle "Layout $def_file, tile $tile_lef, bumps $bumps_file[expr {$fault ne "" ? ", fault $fault" : ""}]"
 puts $handle ""
 foreach line $lines {
