@@ -54,6 +54,7 @@ scan-shift-fault:
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
 # The tile is signed off first, since the top's check of levels reads the tile's run.
@@ -62,7 +63,7 @@ signoff:
 	$(MAKE) bank_tile-gds THREADS=$(THREADS)
 	$(MAKE) bank_tile-abstract attn_engine-gds THREADS=$(THREADS)
 	$(MAKE) -k signoff-tile signoff-top THREADS=$(THREADS)
-	STAGE=6_final $(MAKE) -k flat-timing ir-top targets scan-shift reset-x latency THREADS=$(THREADS)
+	STAGE=6_final $(MAKE) -k flat-timing ir-top targets scan-shift reset-x latency handoff THREADS=$(THREADS)
 
 signoff-tile:
 	signoff run signoff/bank_tile.toml --out build/signoff/bank_tile -j $(THREADS) --record

@@ -137,9 +137,10 @@ off).
 | `make latency` | the bank latency table |
 | `make bank_tile`, `make attn_engine` | the flow of one level through detailed placement, a database per stage under `build/LEVEL/` |
 | `make bank_tile-gds`, `make attn_engine-gds` | a level through clock tree, routing, ECO, fill and GDS; the top first builds the routed tile and its views |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels (tile first), then flat timing, the top's static IR model, the design targets, scan shift, reset and latency checks; it takes hours |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels (tile first), then flat timing, the top's static IR model, the design targets, scan shift, reset and latency checks, and the hand-off views; it takes hours |
 | `make flat-timing`, `make ir-top`, `make targets` | the project's own flat timing of both levels, static IR of the top with the tiles' current along their straps, and the design targets (`doc/checks.rst`) |
 | `make reset-x`, `make scan-shift` | the four-state reset simulation and the scan shift through every chain |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF, constraints per mode and pin files, with checksums (`doc/integration.rst`) |
 
 `build/` is scratch space, and every result is rebuilt from the committed
 files. A stage reruns when the content of its inputs changes.
@@ -148,7 +149,7 @@ files. A stage reruns when the content of its inputs changes.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the design review (`design_review.rst`), the project's own checks (`checks.rst`) |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes and hand-off views (`integration.rst`), the design review (`design_review.rst`), the project's own checks (`checks.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds the project's own simulation models of the macros and the clock gate |
 | `model/` | the bit-exact Python reference model, its tests and the case generator |
 | `tb/`, `tests/` | the top-level bench, generated cases, unit benches, bank latency test, deliberate faults |
