@@ -74,8 +74,11 @@ What is open:
 - Top static IR drop in sign-off, as above: 2.04% / 2.08% against 1.5%
   (a 'tool:' row); `make ir-top` passes at 1.021% / 1.345%.
 - Boundary skew between the levels' boundary registers (R11): up to
-  82.5 ps at SS and 53.6 ps at FF against 20 ps. The tile's own port
-  registers spread over 37.5 ps.
+  82.5 ps at SS and 53.6 ps at FF against 20 ps. In flat timing the
+  top's port registers alone spread over 95.7 ps at SS and each tile's
+  over 59.8 ps, so no offset between the two trees meets 20 ps. Hold
+  across the boundary passes (at least +4.4 ps at FF), which is what the
+  budget protects.
 - Cell counts stay 2.5 times the plan.
 - Mutants 22, 90 and 95 survive in the tile (argued unreachable or
   unobservable under the specified reset length, not proven).
