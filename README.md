@@ -80,8 +80,22 @@ What is open:
   across the boundary passes (at least +4.4 ps at FF), which is what the
   budget protects.
 - Cell counts stay 2.5 times the plan.
-- Mutants 22, 90 and 95 survive in the tile (argued unreachable or
-  unobservable under the specified reset length, not proven).
+- Eight mutants survive sign-off's draw: 22, 90 and 95 in the tile, and
+  4, 10, 20, 29 and 105 in the top. No test kills them. Each was rebuilt
+  by hand in a scratch copy of the RTL and passes all twelve bench runs,
+  with port traces equal to the real RTL's cycle for cycle in every run
+  except for 10. Small formal checks (SymbiYosys, run in a scratch area
+  and not kept in the repository) found no port difference for 90, 95,
+  105 and 20 with resets of at least the specified length, and
+  counterexamples with shorter ones. 22 needs a sum whose BF16 exponent
+  underflows, which takes a field of 245 against at most 144 from 528
+  terms of 255. 4 changes a cleared sum that only meets a zero factor,
+  because every score pass holds the step's own token. 29 is masked by
+  the other tiles, which report the end of a pass in the same cycle. 10
+  starts each step one or two cycles early without changing any result,
+  and the specification gives the step's length only approximately, so
+  no check of it can fail 10. Note that the tool runs at most twelve
+  bench entries, and both levels use all twelve.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
