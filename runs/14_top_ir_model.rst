@@ -113,6 +113,28 @@ stamp, written before the rerun, still matches the current
 ``5_3_eco.odb`` (SHA-256 ``c2b47882...``). So ``make`` rebuilds the signed-off
 tile as it stands, and nothing downstream reruns.
 
+Clean rebuild
+-------------
+
+A fresh clone of ``eb53dfd`` with an empty build folder ran
+``make bank_tile-gds THREADS=8`` in 123 minutes (detailed route 45, ECO
+51). Every stage's database, from ``2_1_floorplan.odb`` to
+``6_final.odb``, and ``1_synth.v`` and ``6_final.def`` are byte for byte
+those of the signed-off tile. The GDS differs only in the dates of its
+library and cell headers.
+
+Hand-off views
+--------------
+
+``make handoff`` (``flow/handoff.mk``) now writes the views that the chip
+needs into ``build/handoff``: 30 files from the routed top of this run
+and the signed-off tile, listed in ``doc/integration.rst``. The top's LEF
+gives its M9 straps as supply pins (12 for VDD, 13 for VSS), since the
+bumps land there. Its Liberty views were written one corner a session
+(mean port-register insertion 606.2 ps SS, 467.2 ps TT, 388.4 ps FF).
+The full netlist links in OpenSTA (322,019 instances) and takes the
+written func SDC (2 clocks).
+
 What stays open
 ---------------
 

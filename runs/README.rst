@@ -303,7 +303,7 @@ them.
      - 0
      - 199,272 die
    * - ``14_top_ir_model``
-     - ``672c6f0`` (layout), ``scripts/ir_top.tcl`` of this record
+     - ``672c6f0`` (layout), ``scripts/ir_top.tcl`` of ``3d381e6``
      - ``attn_engine``
      - static IR (``make ir-top``)
      -

@@ -122,7 +122,7 @@ What is open:
 | Scan chains shift end to end | every chain | 20 of 20 on the routed top, 4 of 4 in the tile | `make scan-shift` (`STAGE=6_final`) on the top of `runs/13_tile_clock_pins_and_ir.rst` |
 | Static IR drop, top / tile | 1.5% / 0.5% | sign-off 2.08% ('tool:' row), `make ir-top` 1.345% / 0.289% | `runs/14_top_ir_model.rst` (top), `runs/11_tile_port_floor.rst` (tile) |
 | DRC and LVS, tile / top | clean | both pass at both levels | `runs/11_tile_port_floor.rst`, `runs/13_tile_clock_pins_and_ir.rst` |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 19 of 19 steps pass, 17 minutes | `make ci` |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 19 of 19 steps pass, 17.5 minutes | `make ci` |
 
 Each figure comes from the run named beside it. The placed figures of
 the top are from the freeze runs of commits `51b382c` to `85ce010`; the
@@ -131,11 +131,11 @@ figures from `runs/13_tile_clock_pins_and_ir.rst` (flow of `672c6f0`,
 against the tile of `708f520`; its global route is that of `79b293c`,
 since `672c6f0` reran only the ECO and later stages); the top's IR
 figures from `runs/14_top_ir_model.rst` (the same layout, with
-`scripts/ir_top.tcl` of this record's commit); the tile's route,
+`scripts/ir_top.tcl` of `3d381e6`); the tile's route,
 sign-off, port skew, IR, DRC, LVS and mutant figures from
 `runs/11_tile_port_floor.rst` (flow of `708f520`); the bench and coverage
 figures from the RTL of `ef8bb7c`; and the CI figure from a fresh clone
-of `4509a69` (19 of 19 steps, 17 minutes).
+of `7393fea` (19 of 19 steps, 17.5 minutes, while a top build ran beside it).
 
 ## Using it
 
