@@ -123,6 +123,34 @@ A fresh clone of ``eb53dfd`` with an empty build folder ran
 those of the signed-off tile. The GDS differs only in the dates of its
 library and cell headers.
 
+The same clone then built the top (``make bank_tile-abstract
+attn_engine-gds THREADS=8``, 78 minutes). The tile's views and the top's
+databases up to ``3_3_resize.odb`` are equal to those of run 13, but the
+top is not exactly repeatable: ``optimize_mirroring`` in its detailed
+placement mirrored 8,282 cells where run 13's had mirrored 8,284, from an
+identical input. The tree stage's database came out equal again, and the
+difference returned in the tree stage's own placement (10,804 against
+10,802). From there the rebuilt top follows its own course:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 13
+     - Clean rebuild
+   * - Global route, repaired, SS setup / FF hold
+     - -4.2 / +5.7 ps
+     - +10.0 / +1.9 ps
+   * - Detailed route markers
+     - 0
+     - 2
+   * - ECO (full reroute) markers
+     - 0
+     - 0
+   * - ECO extraction, SS setup / FF hold
+     - +42.5 / +6.0 ps
+     - +42.0 / +4.2 ps
+
 Hand-off views
 --------------
 
@@ -145,3 +173,6 @@ What stays open
 * Why the solver's drop follows the SDC once Liberty is loaded was not
   traced further than the table above.
 * Boundary skew (R11) and cell counts, as in run 13.
+* The top's detailed placement is not repeatable from run to run
+  (``optimize_mirroring``), so a clean ``make`` gives a top that differs
+  slightly from the one whose figures the README gives.
