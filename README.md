@@ -80,6 +80,12 @@ What is open:
   across the boundary passes (at least +4.4 ps at FF), which is what the
   budget protects.
 - Cell counts stay 2.5 times the plan.
+- The top is not exactly repeatable. Its detailed placement
+  (`optimize_mirroring`) mirrored two cells differently in a clean
+  rebuild, which then routed clean with SS setup +42.0 ps and FF hold
+  +4.2 ps on its own extraction, against +42.5 ps and +6.0 ps for the
+  top whose figures are given here (`runs/14_top_ir_model.rst`). The
+  tile rebuilds byte for byte.
 - Eight mutants survive sign-off's draw: 22, 90 and 95 in the tile, and
   4, 10, 20, 29 and 105 in the top. No test kills them. Each was rebuilt
   by hand in a scratch copy of the RTL and passes all twelve bench runs,
