@@ -163,6 +163,16 @@ bumps land there. Its Liberty views were written one corner a session
 The full netlist links in OpenSTA (322,019 instances) and takes the
 written func SDC (2 clocks).
 
+Sign-off was run on the rebuilt top in the clone, with the signed-off
+tile's run linked in as ``build/signoff/bank_tile``. Its ``ir`` item
+passed at 0.92%, but that figure is void: the solver's total power was
+19.6 mW, because each tile was counted at 0 W (``u_tile0`` 0.0 in the
+IR script, where the top of run 13 had 74.39 mW). The rebuilt tile's
+GDS differs from the signed-off one in its header dates, so the tool did
+not take the tile run's power, and it said so only in a note of the
+power item. The GDS writer's dates are the next change to make the
+rebuild exact, and they need both levels' sign-off to run again.
+
 What stays open
 ---------------
 
