@@ -170,8 +170,18 @@ passed at 0.92%, but that figure is void: the solver's total power was
 IR script, where the top of run 13 had 74.39 mW). The rebuilt tile's
 GDS differs from the signed-off one in its header dates, so the tool did
 not take the tile run's power, and it said so only in a note of the
-power item. The GDS writer's dates are the next change to make the
-rebuild exact, and they need both levels' sign-off to run again.
+power item. The run ended as follows:
+
+.. code-block:: text
+
+   fail bank_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   fail power_mw: 19.642, recorded as 317.19 (within 6.34)
+   SIGNOFF FAIL attn_engine (not signed off): 27 passed; failed: levels, record
+
+Both failures come from the tile's GDS dates. Every other check passed
+on the rebuilt top, DRC and LVS among them, with setup +42.0 ps and hold
++1.1 ps. The GDS writer's dates are the next change to make the rebuild
+exact, and that change needs both levels' sign-off to run again.
 
 What stays open
 ---------------
