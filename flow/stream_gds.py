@@ -63,6 +63,10 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-# Write the merged layout
-result.write(arguments.output)
+# Write the merged layout without dates, so that a rebuild from the same inputs gives the same bytes
+# (sign-off matches a level's runs by the GDS's digest)
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(arguments.output, save_options)
 print(f"stream_gds: wrote {arguments.output} with {result.cells()} cells")
