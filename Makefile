@@ -5,7 +5,7 @@ PYTHON  ?= python3
 THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all ci cases model-test bench bench-tile lanes latency latency-fault reset-x reset-x-fault scan-shift scan-shift-fault clean
+.PHONY: all ci cases model-test bench bench-tile lanes latency latency-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault scan-shift scan-shift-fault clean
 
 all: ci
 
@@ -44,6 +44,13 @@ reset-x:
 
 reset-x-fault:
 	$(MAKE) -C tests/reset_x fault
+
+# Equivalence proofs of the surviving mutants, and their failure on a killed mutant and a short reset
+mutant-proofs:
+	$(MAKE) -C tests/mutant_proofs run
+
+mutant-proofs-fault:
+	$(MAKE) -C tests/mutant_proofs fault
 
 # Scan shift through every chain of the placed levels, and its failure on a broken link
 scan-shift:
