@@ -170,3 +170,8 @@ Other checks
      - the score store's overlap assertion silent on clean traffic from zero,
        all-ones and random power-up values, and firing on every overlap that
        ``fault`` injects after reset
+   * - ``make mutant-proofs``
+     - each surviving mutant in ``tests/cases/mutants/`` equal to the RTL at
+       the tile's ports after a 24-cycle reset, by k-induction
+       (``tests/mutant_proofs/README.rst``); ``mutant-proofs-fault`` expects
+       counterexamples from a killed mutant and from a 4-cycle reset

@@ -87,21 +87,24 @@ What is open:
   top whose figures are given here (`runs/14_top_ir_model.rst`). The
   tile rebuilds byte for byte.
 - Eight mutants survive sign-off's draw: 22, 90 and 95 in the tile, and
-  4, 10, 20, 29 and 105 in the top. No test kills them. Each was rebuilt
-  by hand in a scratch copy of the RTL and passes all twelve bench runs,
-  with port traces equal to the real RTL's cycle for cycle in every run
-  except for 10. Small formal checks (SymbiYosys, run in a scratch area
-  and not kept in the repository) found no port difference for 90, 95,
-  105 and 20 with resets of at least the specified length, and
-  counterexamples with shorter ones. 22 needs a sum whose BF16 exponent
-  underflows, which takes a field of 245 against at most 144 from 528
-  terms of 255. 4 changes a cleared sum that only meets a zero factor,
-  because every score pass holds the step's own token. 29 is masked by
-  the other tiles, which report the end of a pass in the same cycle. 10
-  starts each step one or two cycles early without changing any result,
-  and the specification gives the step's length only approximately, so
-  no check of it can fail 10. Note that the tool runs at most twelve
-  bench entries, and both levels use all twelve.
+  4, 10, 20, 29 and 105 in the top. No test kills them. `make
+  mutant-proofs` (`tests/mutant_proofs/`) proves 95 and 105 equal to the
+  real RTL at every tile port by k-induction once the reset has been held
+  for its specified 24 cycles, and fails for 90 and 20. For those two it
+  finds a difference that outlasts the reset inside the tile (the weight
+  code in 90, query word 6 in 20), at an instance that the proof cuts out,
+  and it has not shown whether a port can see it. At the top the
+  sequencer loads every query word and looks up every weight before use,
+  which the check does not model. Its fault target finds counterexamples
+  for a mutant that the bench kills and for 95 with a 4-cycle reset. 22
+  needs a sum whose BF16 exponent underflows, which takes a field of 245
+  against at most 144 from 528 terms of 255. 4 changes a cleared sum that
+  only meets a zero factor, because every score pass holds the step's own
+  token. 29 is masked by the other tiles, which report the end of a pass
+  in the same cycle. 10 starts each step one or two cycles early without
+  changing any result, and the specification gives the step's length only
+  approximately, so no check of it can fail 10. Note that the tool runs
+  at most twelve bench entries, and both levels use all twelve.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -163,6 +166,7 @@ off).
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels (tile first), then flat timing, the top's static IR model, the design targets, scan shift, reset and latency checks, and the hand-off views; it takes hours |
 | `make flat-timing`, `make ir-top`, `make targets` | the project's own flat timing of both levels, static IR of the top with the tiles' current along their straps, and the design targets (`doc/checks.rst`) |
 | `make reset-x`, `make scan-shift` | the four-state reset simulation and the scan shift through every chain |
+| `make mutant-proofs` | equivalence proofs of four surviving mutants after a full reset (fails today for 90 and 20, see Status) |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF, constraints per mode and pin files, with checksums (`doc/integration.rst`) |
 
 `build/` is scratch space, and every result is rebuilt from the committed
