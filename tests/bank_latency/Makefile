@@ -13,19 +13,40 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-TIMESCA
 sources = $(1)/rtl/attn_pkg.sv $$(ls $(1)/rtl/*.sv | grep -v /attn_pkg.sv) $(1)/rtl/sim/*.v \
           $(ROOT)/tests/bank_latency/bank_latency_tb.sv
 
-.PHONY: run fault clean
+# Build and run one copy of the RTL, failing on a failed run
+define simulate
+	verilator $(VERILATOR_FLAGS) --Mdir $(1)/obj -o latency $(call sources,$(1)) > $(1)/build.log
+	@if $(1)/obj/latency > $(1)/run.log 2>&1; then cat $(1)/run.log; \
+	else cat $(1)/run.log; echo "the latency test failed in $(1)"; exit 1; fi
+endef
 
-# Measure every source-tile pair on the RTL
-run:
-	@mkdir -p $(BUILD)/rtl
-	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/rtl/obj -o latency $(call sources,$(ROOT)) > $(BUILD)/rtl/build.log
-	$(BUILD)/rtl/obj/latency | tee $(BUILD)/rtl/run.log
+.PHONY: run run-8 run-16 fault clean
 
-# Apply the deliberate short path to a copy of the RTL and expect the test to fail
+# Measure every source-tile pair at the built 8 lanes and at 16 lanes
+# A word spans two cycles at 8 lanes, which hides a data path one cycle short, so 16 lanes runs too.
+run: run-8 run-16
+
+run-8:
+	@rm -rf $(BUILD)/lanes8
+	@mkdir -p $(BUILD)/lanes8
+	cp -r $(ROOT)/rtl $(BUILD)/lanes8/rtl
+	$(call simulate,$(BUILD)/lanes8)
+
+run-16:
+	@rm -rf $(BUILD)/lanes16
+	@mkdir -p $(BUILD)/lanes16
+	cp -r $(ROOT)/rtl $(BUILD)/lanes16/rtl
+	sed -i 's/parameter int LANES = 8;/parameter int LANES = 16;/' $(BUILD)/lanes16/rtl/attn_pkg.sv
+	grep -q 'parameter int LANES = 16;' $(BUILD)/lanes16/rtl/attn_pkg.sv
+	$(call simulate,$(BUILD)/lanes16)
+
+# Apply the deliberate short path to a 16-lane copy of the RTL and expect the test to fail
 fault:
 	@rm -rf $(BUILD)/fault
 	@mkdir -p $(BUILD)/fault
 	cp -r $(ROOT)/rtl $(BUILD)/fault/rtl
+	sed -i 's/parameter int LANES = 8;/parameter int LANES = 16;/' $(BUILD)/fault/rtl/attn_pkg.sv
+	grep -q 'parameter int LANES = 16;' $(BUILD)/fault/rtl/attn_pkg.sv
 	patch -s -d $(BUILD)/fault -p1 < $(PATCH)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/fault/obj -o latency $(call sources,$(BUILD)/fault) > $(BUILD)/fault/build.log
 	@if $(BUILD)/fault/obj/latency > $(BUILD)/fault/run.log 2>&1; then \

@@ -86,13 +86,19 @@ module bank_latency_tb;
   assign issue_source = dut.u_sequencer.slot_source;
 
   // Stage 8: each tile's lane operand register
+  // At 8 lanes the register holds each word for a second cycle (op_half), so only its first cycle is a load.
   logic [BANKS-1:0]         operand_valid;
+  logic [BANKS-1:0]         operand_half;
   logic [BANKS-1:0][127:0]  operand_data;
 
   assign operand_valid[0] = dut.u_tile0.op_valid;
   assign operand_valid[1] = dut.u_tile1.op_valid;
   assign operand_valid[2] = dut.u_tile2.op_valid;
   assign operand_valid[3] = dut.u_tile3.op_valid;
+  assign operand_half[0]  = dut.u_tile0.u_operand.op_half;
+  assign operand_half[1]  = dut.u_tile1.u_operand.op_half;
+  assign operand_half[2]  = dut.u_tile2.u_operand.op_half;
+  assign operand_half[3]  = dut.u_tile3.u_operand.op_half;
   assign operand_data[0]  = dut.u_tile0.op_data;
   assign operand_data[1]  = dut.u_tile1.op_data;
   assign operand_data[2]  = dut.u_tile2.op_data;
@@ -152,7 +158,7 @@ module bank_latency_tb;
 
     // Stage 8
     for (int tile = 0; tile < BANKS; tile++) begin
-      if (operand_valid[tile]) begin
+      if (operand_valid[tile] && !operand_half[tile]) begin
         source = int'(operand_data[tile][15:8]);
         index = int'(operand_data[tile][23:16]);
         word = int'(operand_data[tile][31:24]);
