@@ -165,7 +165,9 @@ Other checks
    * - ``make reset-x``
      - no control output unknown after reset, in Icarus
    * - ``make latency``
-     - 8 cycles of bank access on all 20 source-tile pairs
+     - 8 cycles of bank access on all 20 source-tile pairs, at the built 8
+       lanes and at 16, where a word takes one cycle and a short data path
+       shows
    * - ``make -C tests/unit/score_overlap run``
      - the score store's overlap assertion silent on clean traffic from zero,
        all-ones and random power-up values, and firing on every overlap that

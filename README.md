@@ -86,6 +86,16 @@ What is open:
   +4.2 ps on its own extraction, against +42.5 ps and +6.0 ps for the
   top whose figures are given here (`runs/14_top_ir_model.rst`). The
   tile rebuilds byte for byte.
+- `make latency` could not fail before `e8d63f2`. It piped the
+  simulation through `tee`, which dropped its exit status, and at 8 lanes
+  it counted the second cycle in which the operand register holds each
+  word, so every pair read 4,096 words at 8 to 9 cycles. Run again on
+  the RTL of `ef8bb7c` and `528efac`, it fails the same way. CI's
+  `bank-latency` steps before `e8d63f2` therefore passed on no evidence,
+  and so did its fault step, whose short sink path is masked at 8 lanes
+  because each word spans two cycles. The test now counts each word once,
+  fails on a failed run, and runs at 8 and 16 lanes; all 20 pairs take
+  exactly 8 cycles at both, and the short sink path fails it at 16 lanes.
 - Eight mutants survive sign-off's draw: 22, 90 and 95 in the tile, and
   4, 10, 20, 29 and 105 in the top. No test kills them. `make
   mutant-proofs` (`tests/mutant_proofs/`) proves 95 and 105 equal to the
@@ -119,7 +129,7 @@ What is open:
 | Global route overflow, tile / top | 0 | 0 / 0 | `runs/11_tile_port_floor.rst` (tile), `runs/13_tile_clock_pins_and_ir.rst` (top) |
 | Router markers, tile / top | 0 | 0 / 0 | `runs/11_tile_port_floor.rst` (tile), `runs/13_tile_clock_pins_and_ir.rst` (top) |
 | Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | bench `test=workload` |
-| Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair | `make latency` |
+| Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair, at 8 and 16 lanes | `make latency` of `e8d63f2` |
 | Tile cells (ceiling 1.5 x 50,000) | 75,000 | 61,570 after synthesis (plan 25,000) | `runs/07_clean_tile_route.rst` |
 | Top cells (ceiling 1.5 x 30,000) | 45,000 | 18,812 after synthesis (plan 15,000) | `runs/01_trial_synthesis.rst` |
 | Block cells against the plan | 1.5 x 115,000 | 288,819 placed (2.5 times, open) | `make targets` on the freeze placement |
