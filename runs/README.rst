@@ -312,6 +312,26 @@ them.
      -
      -
      - 1.021% VDD, 1.345% VSS
+   * - ``15_rebuild_and_signoff``
+     - ``1e1bba7``
+     - ``bank_tile``
+     - sign-off (``SIGNOFF PASS``)
+     - +11.3
+     - 0
+     - +2.9 FF
+     - 0
+     - 0
+     - 40,626 die
+   * - ``15_rebuild_and_signoff``
+     - ``1e1bba7``
+     - ``attn_engine``
+     - sign-off (open: ``ir``)
+     - +31.1
+     - 0
+     - +1.4 FF
+     - 0
+     - 0
+     - 199,272 die
 
 Records
 -------
@@ -351,6 +371,9 @@ Records
 * ``14_top_ir_model.rst``: the project's IR model of the top brought to
   sign-off's resistances and power, where it passes; the tile's ECO
   stage rebuilt byte for byte.
+* ``15_rebuild_and_signoff.rst``: both levels rebuilt from an empty
+  build folder with a GDS writer without dates, and signed off; the
+  latency test that could not fail, and the mutant proofs.
 
 ``signoff.csv`` holds the figures of each level's last complete sign-off
 run on a layout that ``make`` builds; ``signoff run --record`` writes it
