@@ -22,7 +22,7 @@ Tile
 The tile rebuilt in 129 minutes (detailed route 41, ECO 49) and its
 databases are again those of the signed-off tile: ``5_3_eco.odb`` has
 SHA-256 ``c2b47882...``, as in run 14. Its sign-off run is unchanged in
-every figure:
+every figure (its rows of ``signoff.csv`` did not change):
 
 .. code-block:: text
 
@@ -32,8 +32,8 @@ every figure:
 Top
 ---
 
-The tile views and the top took 77 minutes to GDS (detailed route 24, ECO 28). Its detailed
-placement mirrored 8,284 cells, as run 13's did, but the tree stage's
+The tile's views and the top took 77 minutes to GDS (detailed route 24,
+ECO 28). The top's detailed placement mirrored 8,284 cells, as run 13's did, but the tree stage's
 placement mirrored 10,800, where run 13 had 10,802 and run 14's rebuild
 10,804, so the top again follows its own course from there:
 
@@ -148,8 +148,15 @@ where the worst pairs come from: ``u_tile2``'s registers are clocked 30
 to 38 ps after the other three tiles' at SS (mean 714.3 ps against 676.0
 to 684.5) and 31 to 34 ps after at FF. The tree stage had balanced the
 four tile clock pins within 9 ps on placement estimates (375.0 to
-383.7 ps at SS, ``4_1_cts.log``), so the difference arises later, in
-routing or the ECO, and was not traced further. Even with ``u_tile2`` in
+383.7 ps at SS, ``4_1_cts.log``). On the routed top with its own SPEF at
+SS, ``u_tile2/clk`` is reached at 408.7 ps and the other three at 368.6
+to 377.4 ps. Its branch leaves ``clkbuf_leaf_4_clk`` (y = 243.8 um),
+runs through ``wire14987`` (a BUFx16f at y = 172.3 um, there since the
+tree was built) and three balance buffers near y = 122 um, while
+``u_tile0``'s branch stays beside the leaf buffer. So the routed
+parasitics of that long branch give about 30 ps more than the estimate
+that the balancing used. Balancing the tile clock pins again in the ECO,
+on the routed parasitics, is the next change for this branch. Even with ``u_tile2`` in
 line with the others, the spread of the port registers within each level
 (79.7 ps in the top and 59.8 ps in each tile at SS) keeps the worst pair
 well over 20 ps.
