@@ -185,6 +185,9 @@ Other checks
      - fails: 95 and 105 proven, 90 and 20 not (see below)
    * - ``make handoff``
      - 30 files in ``build/handoff``
+   * - ``.ci/run`` in a fresh clone of ``148a040``, empty HOME
+     - 19 of 19 steps pass in 19.9 minutes, beside the top's sign-off
+       checks
 
 Latency test
 ------------

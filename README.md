@@ -28,7 +28,8 @@ assertion waits for the first reset (`gatesim` of the top). The outline
 is fixed: a tile of 233.28 x 174.15 um and a die of 510.56 x 390.30 um
 (199,272 um2).
 
-The tile (flow of `708f520`, `runs/11_tile_port_floor.rst`) routes with
+The tile (flow of `708f520`, rebuilt byte for byte from an empty build
+folder at `1e1bba7` in `runs/15_rebuild_and_signoff.rst`) routes with
 no marker, and `signoff run signoff/bank_tile.toml` on it ends
 `SIGNOFF PASS bank_tile: 27 passed`: setup +11.3 ps at SS and hold
 +2.9 ps at FF in both modes, port skew 47.8 ps against 62.5 ps, every
@@ -46,15 +47,17 @@ instead of 592, and detailed routing ended clean after 9 iterations in
 20 ps setup margin, and routes the tile again in full on its guides,
 since a reroute of only the changed nets kept 245 markers.
 
-The top (flow of `672c6f0`, `runs/13_tile_clock_pins_and_ir.rst`) is
-routed with no marker, and `signoff run signoff/attn_engine.toml` on it
-ends `SIGNOFF OPEN attn_engine: 28 passed; open: ir`. Every timing item
-passes: setup +52.6 ps at SS and hold +6.0 ps at FF in both modes, port
-skew 47.1 ps against 62.5 ps, and clock-pin slew 45.7 ps. DRC, LVS,
-routing, gate-level simulation, electrical limits and the levels check
-pass too. Flat timing of both levels (each tile with its own SPEF) meets
-setup and hold in both modes at SS and FF (FF hold +2.9 ps), now that
-each tile's clock pin is driven by a strong buffer beside it.
+The top (flow of `1e1bba7`, rebuilt from an empty build folder in
+`runs/15_rebuild_and_signoff.rst`) is routed with no marker, and
+`signoff run signoff/attn_engine.toml` on it ends `SIGNOFF OPEN
+attn_engine: 28 passed; open: ir`. Every timing item passes: setup
++31.1 ps at SS and hold +1.4 ps at FF in both modes, port skew 41.5 ps
+against 62.5 ps, and clock-pin slew 47.6 ps. DRC, LVS, routing,
+gate-level simulation, electrical limits and the levels check pass too.
+Flat timing of both levels (each tile with its own SPEF) meets setup and
+hold in both modes at SS and FF (FF hold +0.3 ps). The GDS writer leaves
+out dates since `1e1bba7`, so a rebuilt tile keeps the digest by which
+the top's sign-off finds the tile's run.
 
 Static IR of the top stays open in sign-off only. Sign-off reads 2.04%
 (VDD) and 2.08% (VSS) against the top's 1.5%, at the midpoint of the
@@ -63,8 +66,9 @@ from that point through M6 inside the block; that row of
 `signoff/pending` has a 'tool:' reason. The project's own model
 (`make ir-top`, `scripts/ir_top.tcl`) runs the same solver with the same
 bumps, power and layer resistances, but with the tiles' current entering
-along their straps, and passes at 1.021% (VDD) and 1.345% (VSS, at the
-south sink memory) (`runs/14_top_ir_model.rst`). With the straps left
+along their straps, and passes at 1.061% (VDD) and 1.345% (VSS, at the
+south sink memory) on the top of run 15 (`runs/14_top_ir_model.rst`
+gives the model). With the straps left
 whole it gives sign-off's figure. Its earlier reading of 2.69% in the
 spine came from loading Liberty, which let the solver's own power
 estimate take part, and from the platform's layer-RC command.
@@ -72,20 +76,32 @@ estimate take part, and from the platform's layer-RC command.
 What is open:
 
 - Top static IR drop in sign-off, as above: 2.04% / 2.08% against 1.5%
-  (a 'tool:' row); `make ir-top` passes at 1.021% / 1.345%.
+  (a 'tool:' row), the same to the fourth digit on the rebuilt top;
+  `make ir-top` passes at 1.061% / 1.345%.
 - Boundary skew between the levels' boundary registers (R11): up to
-  82.5 ps at SS and 53.6 ps at FF against 20 ps. In flat timing the
-  top's port registers alone spread over 95.7 ps at SS and each tile's
-  over 59.8 ps, so no offset between the two trees meets 20 ps. Hold
-  across the boundary passes (at least +4.4 ps at FF), which is what the
+  90.9 ps at SS and 67.2 ps at FF against 20 ps, worst into `u_tile2`.
+  In flat timing the top's port registers alone spread over 79.7 ps at
+  SS and each tile's over 59.8 ps, so no offset between the two trees
+  meets 20 ps. `u_tile2`'s registers are also clocked 30 to 38 ps after
+  the other tiles'. The tree stage balanced the four tile clock pins
+  within 9 ps on estimates, but routed, `u_tile2/clk` is reached about
+  30 ps after the others through its long branch (run 15). Hold
+  across the boundary passes (at least +0.3 ps at FF), which is what the
   budget protects.
-- Cell counts stay 2.5 times the plan.
-- The top is not exactly repeatable. Its detailed placement
-  (`optimize_mirroring`) mirrored two cells differently in a clean
-  rebuild, which then routed clean with SS setup +42.0 ps and FF hold
-  +4.2 ps on its own extraction, against +42.5 ps and +6.0 ps for the
-  top whose figures are given here (`runs/14_top_ir_model.rst`). The
-  tile rebuilds byte for byte.
+- Cell counts stay 2.2 to 2.9 times the plan (routed: tile 72,358, top
+  32,503, block 321,935).
+- The top is not exactly repeatable. `optimize_mirroring` in its
+  placement steps mirrors a few cells differently from run to run (10,800
+  in the tree stage of run 15, 10,802 in run 13, 10,804 in run 14's
+  rebuild), and each top then follows its own course. Every one routed
+  clean and passed timing, with sign-off setup from +31.1 to +52.6 ps and
+  FF hold from +1.4 to +6.0 ps. OpenROAD pull request 10573 ("dpl: make
+  optimize_mirroring deterministic") treats the same behaviour; whether
+  the installed build holds it was not checked. The tile rebuilds byte
+  for byte.
+- The top's FF hold margin at sign-off is +1.4 ps (+0.3 ps in flat
+  timing). Both pass, but the next top run should raise the ECO's hold
+  margin.
 - `make latency` could not fail before `e8d63f2`. It piped the
   simulation through `tee`, which dropped its exit status, and at 8 lanes
   it counted the second cycle in which the operand register holds each
@@ -120,41 +136,39 @@ What is open:
 | --- | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C, placed (before the tree) | WNS no worse than -62 ps | tile -22.2 ps, top +2.9 ps | `runs/04_freeze_outline.rst`, `runs/05_first_full_pass.rst` |
 | Core clock after the tile's tree and global route, SS setup / FF hold | no violation | -23.4 ps / +0.8 ps (global-route parasitics) | `runs/04_freeze_outline.rst` |
-| Core clock at sign-off, tile: setup / hold, both modes, SS to FF | no violation | +11.3 ps / +2.9 ps | `runs/11_tile_port_floor.rst` |
-| Port-register skew at sign-off, tile | 62.5 ps | 47.8 ps | `runs/11_tile_port_floor.rst` |
-| Core clock at sign-off, top: setup / hold, both modes, SS to FF | no violation | +52.6 ps / +6.0 ps | `runs/13_tile_clock_pins_and_ir.rst` |
-| Port-register skew at sign-off, top | 62.5 ps | 47.1 ps | `runs/13_tile_clock_pins_and_ir.rst` |
-| Flat timing of both levels, func setup SS / hold SS, FF | no violation | +11.3 ps / +14.8 ps, +2.9 ps (shift mode: +650.9 ps / +14.8 ps, +2.9 ps) | `runs/13_tile_clock_pins_and_ir.rst` |
-| Skew between the levels' boundary registers (R11) | 20 ps | 82.5 ps at SS, 53.6 ps at FF (open) | `runs/13_tile_clock_pins_and_ir.rst` |
-| Global route overflow, tile / top | 0 | 0 / 0 | `runs/11_tile_port_floor.rst` (tile), `runs/13_tile_clock_pins_and_ir.rst` (top) |
-| Router markers, tile / top | 0 | 0 / 0 | `runs/11_tile_port_floor.rst` (tile), `runs/13_tile_clock_pins_and_ir.rst` (top) |
+| Core clock at sign-off, tile: setup / hold, both modes, SS to FF | no violation | +11.3 ps / +2.9 ps | `runs/15_rebuild_and_signoff.rst` |
+| Port-register skew at sign-off, tile | 62.5 ps | 47.8 ps | `runs/11_tile_port_floor.rst` (unchanged in `runs/15_rebuild_and_signoff.rst`) |
+| Core clock at sign-off, top: setup / hold, both modes, SS to FF | no violation | +31.1 ps / +1.4 ps | `runs/15_rebuild_and_signoff.rst` |
+| Port-register skew at sign-off, top | 62.5 ps | 41.5 ps | `runs/15_rebuild_and_signoff.rst` |
+| Flat timing of both levels, func setup SS / hold SS, FF | no violation | +11.3 ps / +13.8 ps, +0.3 ps (shift mode: +652.7 ps / +13.8 ps, +0.3 ps) | `runs/15_rebuild_and_signoff.rst` |
+| Skew between the levels' boundary registers (R11) | 20 ps | 90.9 ps at SS, 67.2 ps at FF (open) | `runs/15_rebuild_and_signoff.rst` |
+| Global route overflow, tile / top | 0 | 0 / 0 | `runs/15_rebuild_and_signoff.rst` |
+| Router markers, tile / top | 0 | 0 / 0 | `runs/15_rebuild_and_signoff.rst` |
 | Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | bench `test=workload` |
 | Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair, at 8 and 16 lanes | `make latency` of `e8d63f2` |
 | Tile cells (ceiling 1.5 x 50,000) | 75,000 | 61,570 after synthesis (plan 25,000) | `runs/07_clean_tile_route.rst` |
 | Top cells (ceiling 1.5 x 30,000) | 45,000 | 18,812 after synthesis (plan 15,000) | `runs/01_trial_synthesis.rst` |
-| Block cells against the plan | 1.5 x 115,000 | 288,819 placed (2.5 times, open) | `make targets` on the freeze placement |
-| Bench coverage, lines and branches | 90% | 98% / 97% | `signoff --only coverage` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 / 18 (96.7% / 90.0%) | tile sign-off run of `runs/11_tile_port_floor.rst` |
+| Block cells against the plan | 1.5 x 115,000 | 321,935 routed (2.8 times, open) | `make targets` (`STAGE=6_final`) in `runs/15_rebuild_and_signoff.rst` |
+| Bench coverage, lines and branches | 90% | tile 98.4% / 97.1%, top 99.1% / 98.4% | sign-off runs of `runs/15_rebuild_and_signoff.rst` |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | tile 29 / 18, top 26 / 19 | sign-off runs of `runs/15_rebuild_and_signoff.rst` |
 | Tile utilization at RTL freeze | 53% | 53.1% placed | `runs/04_freeze_outline.rst` |
 | Plain channels between tiles | 12 um | 11.98 um | `make targets` on the freeze placement |
-| SLVT share over all levels | 25% of cells | 7.5% (placed) | `make targets` on the freeze placement |
-| Scan chains shift end to end | every chain | 20 of 20 on the routed top, 4 of 4 in the tile | `make scan-shift` (`STAGE=6_final`) on the top of `runs/13_tile_clock_pins_and_ir.rst` |
-| Static IR drop, top / tile | 1.5% / 0.5% | sign-off 2.08% ('tool:' row), `make ir-top` 1.345% / 0.289% | `runs/14_top_ir_model.rst` (top), `runs/11_tile_port_floor.rst` (tile) |
-| DRC and LVS, tile / top | clean | both pass at both levels | `runs/11_tile_port_floor.rst`, `runs/13_tile_clock_pins_and_ir.rst` |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 19 of 19 steps pass, 17.5 minutes | `make ci` |
+| SLVT share over all levels | 25% of cells | 8.5% (routed) | `make targets` (`STAGE=6_final`) in `runs/15_rebuild_and_signoff.rst` |
+| Scan chains shift end to end | every chain | 20 of 20 on the routed top, 4 of 4 in the tile | `make scan-shift` (`STAGE=6_final`) in `runs/15_rebuild_and_signoff.rst` |
+| Static IR drop, top / tile | 1.5% / 0.5% | sign-off 2.08% ('tool:' row), `make ir-top` 1.345% / 0.289% | `runs/15_rebuild_and_signoff.rst` (top), `runs/11_tile_port_floor.rst` (tile) |
+| DRC and LVS, tile / top | clean | both pass at both levels | `runs/15_rebuild_and_signoff.rst` |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 19 of 19 steps pass, 19.9 minutes | `make ci` in a fresh clone of `148a040` |
 
 Each figure comes from the run named beside it. The placed figures of
-the top are from the freeze runs of commits `51b382c` to `85ce010`; the
-top's routing, sign-off, flat-timing, boundary-skew and scan-shift
-figures from `runs/13_tile_clock_pins_and_ir.rst` (flow of `672c6f0`,
-against the tile of `708f520`; its global route is that of `79b293c`,
-since `672c6f0` reran only the ECO and later stages); the top's IR
-figures from `runs/14_top_ir_model.rst` (the same layout, with
-`scripts/ir_top.tcl` of `3d381e6`); the tile's route,
-sign-off, port skew, IR, DRC, LVS and mutant figures from
-`runs/11_tile_port_floor.rst` (flow of `708f520`); the bench and coverage
-figures from the RTL of `ef8bb7c`; and the CI figure from a fresh clone
-of `7393fea` (19 of 19 steps, 17.5 minutes, while a top build ran beside it).
+the top are from the freeze runs of commits `51b382c` to `85ce010`. The
+routing, sign-off, flat-timing, boundary-skew, scan-shift, IR, coverage,
+mutant and target figures of both levels come from
+`runs/15_rebuild_and_signoff.rst`: both levels built from an empty build
+folder with the flow of `1e1bba7` (the tile's databases equal to those
+of `708f520`, `runs/11_tile_port_floor.rst`) and signed off with the
+sign-off configuration of that commit. The latency figure comes from
+`e8d63f2`, the decode-step figure from the bench on the RTL of `ef8bb7c`,
+and the CI figure from a fresh clone of `148a040` (19 of 19 steps, 19.9 minutes).
 
 ## Using it
 
