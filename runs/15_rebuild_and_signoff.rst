@@ -186,8 +186,7 @@ Other checks
    * - ``make handoff``
      - 30 files in ``build/handoff``
    * - ``.ci/run`` in a fresh clone of ``148a040``, empty HOME
-     - 19 of 19 steps pass in 19.9 minutes, beside the top's sign-off
-       checks
+     - 19 of 19 steps pass in 19.9 minutes
 
 Latency test
 ------------
