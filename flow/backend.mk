@@ -76,6 +76,15 @@ attn_engine_ECO_REROUTE := all
 bank_tile_INCREMENTAL_ROUTE := 1
 attn_engine_INCREMENTAL_ROUTE := 0
 
+# Routed database that the final stage fills
+# The top's last step is a clock ECO on the routed database (flow/clock_speedup.tcl): port registers later than the mean
+# by this many ps, at SS, get SLVT buffers on the branches that only they and later ones use. Sign-off's limit is 5% of
+# the period (62.5 ps); half of it leaves the clusters that come near the limit at some corner, and no others.
+bank_tile_FINAL_INPUT := 5_3_eco.odb
+attn_engine_FINAL_INPUT := 5_4_clock_eco.odb
+SPEEDUP_LATE_PS := 40
+SPEEDUP_LIMIT_PS := 62.5
+
 # Cell layouts merged into the GDS
 KIT_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -98,7 +107,7 @@ $(1)-route: $(1)-5_2_detail_route
 $$(eval $$(call openroad_stage,$(1),5_3_eco,5_2_detail_route.odb,flow/eco.tcl,$(BACKEND_COMMON) flow/extract.tcl,TOP_LAYER=$$($(1)_TOP_LAYER) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_REROUTE=$$($(1)_ECO_REROUTE) ECO_REPAIR=$$($(1)_ECO_REPAIR) MAX_UTILIZATION=$$($(1)_MAX_UTILIZATION) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_HOLD_BUFFER_PERCENT=$$($(1)_ECO_HOLD_BUFFER_PERCENT) SDC_AFTER_SPEF=$$($(1)_SDC_AFTER_SPEF) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),timing))
 
 # Fill, supply connections, final database and DEF
-$$(eval $$(call openroad_stage,$(1),6_final,5_3_eco.odb,flow/finish.tcl,$(BACKEND_COMMON) flow/extract.tcl,,timing))
+$$(eval $$(call openroad_stage,$(1),6_final,$$($(1)_FINAL_INPUT),flow/finish.tcl,$(BACKEND_COMMON) flow/extract.tcl,,timing))
 $(FLOW_BUILD)/$(1)/6_final.def: $(FLOW_BUILD)/$(1)/6_final.odb
 $(1)-final: $(1)-6_final
 
@@ -125,6 +134,9 @@ attn_engine_BLOCK_LEF := $(FLOW_BUILD)/bank_tile/abstract/bank_tile.lef
 
 $(eval $(call backend_rules,bank_tile))
 $(eval $(call backend_rules,attn_engine))
+
+# The top's clock ECO on the routed database, ahead of its fill
+$(eval $(call openroad_stage,attn_engine,5_4_clock_eco,5_3_eco.odb,flow/clock_speedup.tcl,$(BACKEND_COMMON) flow/extract.tcl flow/boundary.tcl,SPEEDUP_LATE_PS=$(SPEEDUP_LATE_PS) SPEEDUP_LIMIT_PS=$(SPEEDUP_LIMIT_PS),timing))
 
 # The top's tree, ahead of its balancing and repair
 $(eval $(call openroad_stage,attn_engine,4_0_tree,3_4_detail_place.odb,flow/attn_engine.tree.tcl,$(BACKEND_COMMON) flow/tile_clock.tcl,,timing))
