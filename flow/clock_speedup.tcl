@@ -7,11 +7,13 @@
 # runs/17. The SLVT twin of an LVT or RVT buffer has the same layout and pins (only its threshold implant differs), so
 # the swap changes no placement and no wire, and the stage needs no routing.
 #
-# A clock buffer is swapped when every port register under it arrives after the mean and at least one of them is more
-# than SPEEDUP_LATE_PS after it. Its whole subtree is then earlier by the buffer's gain, and no port register under it
-# ends up further from the mean than the late ones were. Decided on the slow corner's arrivals, where the tree's delay
-# and the miss are largest; setup and hold of both corners are reported before and after, and the stage fails if either
-# turns negative.
+# A clock buffer is swapped when every register under it arrives after the port registers' mean and some port register
+# under it more than SPEEDUP_LATE_PS after it. Its whole subtree is then earlier by the buffer's gain, and no register
+# under it ends up further from the mean than the late ones were. Counting every register, not only port registers,
+# keeps the swap off the upper tree: on the top of runs/17 only the late cluster's port registers lay under one half of
+# the register tree, which would otherwise have been swapped from its first level down. Decided on the slow corner's
+# arrivals, where the tree's delay and the miss are largest; setup and hold of both corners are reported before and
+# after, and the stage fails if either turns negative.
 
 set ::clock_tree_built 1
 source flow/corners.tcl
@@ -82,7 +84,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # The clk tree, from the port down through buffers, inverters and clock gates
-# Each clock cell gets its parent, and each port register the cell that drives its clock pin.
+# Each clock cell gets its parent, and each register the cell that drives its clock pin.
 set clock_cells {}
 set parent {}
 set register_driver {}
@@ -101,7 +103,7 @@ while {[llength $clock_nets]} {
       continue
     }
     if {[is_register $inst]} {
-      if {[dict exists $::port_registers $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
         dict set register_driver $name $driver
       }
       continue
@@ -118,12 +120,9 @@ while {[llength $clock_nets]} {
     }
   }
 }
-if {![dict size $register_driver]} {
-  error "clock speedup: no port register on the clk tree"
-}
 
-# Arrival of each port register's clock at SS, and the cells above it
-proc port_arrivals {} {
+# Clock arrival of each register at SS
+proc register_arrivals {} {
   sta::find_timing 1
   set arrivals {}
   dict for {name driver} $::register_driver {
@@ -134,6 +133,18 @@ proc port_arrivals {} {
   }
   return $arrivals
 }
+proc port_arrivals {arrivals} {
+  set found {}
+  dict for {name arrival} $arrivals {
+    if {[dict exists $::port_registers $name]} {
+      dict set found $name $arrival
+    }
+  }
+  if {![dict size $found]} {
+    error "clock speedup: no port register on the clk tree"
+  }
+  return $found
+}
 proc spread {arrivals} {
   set values [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -141,31 +152,33 @@ proc spread {arrivals} {
   set earliest [tcl::mathfunc::min {*}$values]
   return [list $mean [expr {$latest - $mean}] [expr {$mean - $earliest}]]
 }
-set arrivals [port_arrivals]
+set all_arrivals [register_arrivals]
+set arrivals [port_arrivals $all_arrivals]
 lassign [spread $arrivals] mean late_side early_side
 puts [format "clock speedup: %d port registers on clk, mean %.1f ps at SS; latest %.1f ps after it, earliest %.1f ps before (limit %.1f)" \
   [dict size $arrivals] $mean $late_side $early_side $limit_ps]
 
-# Earliest and latest port register under each clock cell
+# Earliest register and latest port register under each clock cell
 set earliest {}
 set latest {}
-dict for {name arrival} $arrivals {
+dict for {name arrival} $all_arrivals {
   set cell [dict get $register_driver $name]
+  set port [dict exists $arrivals $name]
   while {$cell ne ""} {
     if {![dict exists $earliest $cell] || $arrival < [dict get $earliest $cell]} {
       dict set earliest $cell $arrival
     }
-    if {![dict exists $latest $cell] || $arrival > [dict get $latest $cell]} {
+    if {$port && (![dict exists $latest $cell] || $arrival > [dict get $latest $cell])} {
       dict set latest $cell $arrival
     }
     set cell [dict get $parent $cell]
   }
 }
 
-# Swap each LVT or RVT buffer whose port registers all come after the mean, with one more than late_ps after it
+# Swap each LVT or RVT buffer whose registers all come after the mean, with a port register more than late_ps after it
 set swaps {}
 foreach cell $clock_cells {
-  if {![dict exists $earliest $cell]} {
+  if {![dict exists $latest $cell]} {
     continue
   }
   set inst [$block findInst $cell]
@@ -189,7 +202,7 @@ if {![llength $swaps]} {
   write_db $::env(OUTPUT)
   exit
 }
-puts "clock speedup: [llength $swaps] buffers to SLVT (port registers under each: earliest and latest, ps after the mean)"
+puts "clock speedup: [llength $swaps] buffers to SLVT (under each: earliest register and latest port register, ps after the mean)"
 foreach swap $swaps {
   lassign $swap cell master twin first last x y
   puts [format "  %-28s %-22s -> %-22s  %+6.1f %+6.1f  at (%.1f, %.1f)" $cell $master $twin [expr {$first - $mean}] \
@@ -198,7 +211,7 @@ foreach swap $swaps {
 }
 
 # The same registers after the swap
-set after [port_arrivals]
+set after [port_arrivals [register_arrivals]]
 lassign [spread $after] mean_after late_after early_after
 puts [format "clock speedup: after the swap, mean %.1f ps at SS; latest %.1f ps after it, earliest %.1f ps before (limit %.1f)" \
   $mean_after $late_after $early_after $limit_ps]
