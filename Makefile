@@ -5,7 +5,7 @@ PYTHON  ?= python3
 THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all ci cases model-test bench bench-tile bench-fault lanes latency latency-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault scan-shift scan-shift-fault clean
+.PHONY: all ci cases model-test bench bench-tile bench-fault lanes latency latency-fault reset-x reset-x-fault mutant-proofs mutant-proofs-fault mutant-cases mutant-cases-fault scan-shift scan-shift-fault clean
 
 all: ci
 
@@ -55,6 +55,13 @@ mutant-proofs:
 
 mutant-proofs-fault:
 	$(MAKE) -C tests/mutant_proofs fault
+
+# Directed tile cases of mutants 90 and 20, and their failure on equal tiles
+mutant-cases:
+	$(MAKE) -C tests/mutant_cases run
+
+mutant-cases-fault:
+	$(MAKE) -C tests/mutant_cases fault
 
 # Scan shift through every chain of the placed levels, and its failure on a broken link
 scan-shift:
