@@ -19,13 +19,16 @@ fault-equal: VARIANT := --patch $(EQUAL)
 
 fault-copy fault-equal: fault-%:
 	@mkdir -p $(BUILD)
-	@if python3 run.py $(VARIANT) --build $(BUILD)/fault-$* --threads $(THREADS) > $(BUILD)/fault-$*.log 2>&1; then \
-	  cat $(BUILD)/fault-$*.log; echo "the cases found a difference between equal tiles"; exit 1; \
-	fi
-	@grep "no difference\|runs show" $(BUILD)/fault-$*.log
-	@grep -q "^mutant_cases: 0 of [1-9][0-9]* runs show a difference" $(BUILD)/fault-$*.log \
-	  || { tail -n 20 $(BUILD)/fault-$*.log; echo "the cases failed for another reason"; exit 1; }
-	@echo "the cases reported no difference on equal tiles ($*), as expected"
+	@python3 run.py $(VARIANT) --build $(BUILD)/fault-$* --threads $(THREADS) > $(BUILD)/fault-$*.log 2>&1; \
+	status=$$?; \
+	grep "no difference\|differs in cycle\|runs show" $(BUILD)/fault-$*.log; \
+	if grep -q "differs in cycle" $(BUILD)/fault-$*.log; then \
+	  echo "the cases found a difference between equal tiles ($*)"; exit 1; \
+	fi; \
+	if [ $$status -eq 0 ] || ! grep -q "^mutant_cases: 0 of [1-9][0-9]* runs show a difference" $(BUILD)/fault-$*.log; then \
+	  tail -n 20 $(BUILD)/fault-$*.log; echo "the cases failed for another reason ($*)"; exit 1; \
+	fi; \
+	echo "the cases reported no difference on equal tiles ($*), as expected"
 
 clean:
 	rm -rf $(BUILD)
