@@ -70,6 +70,10 @@ step reset-x-fault make -C tests/reset_x fault
 step score-overlap make -C tests/unit/score_overlap run
 step score-overlap-fault make -C tests/unit/score_overlap fault
 
+# Directed tile cases of mutants 90 and 20, and their failure on equal tiles
+step mutant-cases make -C tests/mutant_cases run
+step mutant-cases-fault make -C tests/mutant_cases fault
+
 # Collect the tile flow
 if wait "$flow_pid"; then
   passed=$((passed + 1))
