@@ -514,14 +514,15 @@ Bank address and slot control
   receive (``slot_source``, 4 for the sink store), that source's token
   index, whether the token holds data (``slot_token_valid``), the pass
   (``slot_pass`` = 0 for the score pass) and the last word of the pass
-  (``slot_pass_last``). Slot control reaches the tile seven cycles before
+  (``slot_pass_last``). Slot control reaches the tile six cycles before
   the data, so the value pass can look up the stored score in time.
 
 Crossbar data
-  ``xin_*`` arrives exactly seven cycles after the matching ``addr_*`` and
+  ``xin_*`` arrives exactly six cycles after the matching ``addr_*`` and
   ``slot_*`` beat, with the word of the source that ``slot_source`` named,
-  and its block exponent. The lane operand register takes it one cycle
-  later, eight cycles after address issue.
+  and its block exponent. The tile's input register takes it one cycle
+  later and the lane operand register two cycles later, eight cycles after
+  address issue.
 
 Write bus
   An append beat writes two 128-bit words of token index ``wr_index`` into
