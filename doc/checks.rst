@@ -260,3 +260,9 @@ Other checks
        the tile's ports after a 24-cycle reset, by k-induction
        (``tests/mutant_proofs/README.rst``); ``mutant-proofs-fault`` expects
        counterexamples from a killed mutant and from a 4-cycle reset
+   * - ``make mutant-cases``
+     - mutants 90 and 20 different from the RTL at the tile's ports, in
+       ``res_data`` while both tiles raise ``res_valid``, on directed
+       stimulus after a 24-cycle reset (``tests/mutant_cases/README.rst``);
+       ``mutant-cases-fault`` expects no difference from an unpatched copy
+       and from mutant 95
