@@ -9,9 +9,8 @@ port on the west edge, and its supplies at the bumps described below.
 Ports and protocols are in :doc:`interface`, and the design as built, with
 its sizes and margins, is in :doc:`plan`.
 
-Figures on this page come from the databases of run 15
-(``runs/15_rebuild_and_signoff.rst``) and from ``make handoff`` on them.
-They will be replaced by the figures of the release run.
+Figures on this page come from the signed-off databases of release 1.0
+(``runs/18_clock_eco_signoff.rst``) and from ``make handoff`` on them.
 
 Hand-off views
 --------------
@@ -83,8 +82,8 @@ and ``sdc/attn_engine.shift.sdc``.
 The flat netlist is written by Yosys from the two final netlists
 (``flow/flat_netlist.tcl``). The run fails if a tile stays unexpanded, if
 the flat instance count differs from four times the tile's plus the
-engine's own, or if the block does not hold 38 memories. On run 15 it
-counted:
+engine's own, or if the block does not hold 38 memories. On the release
+build it counted:
 
 .. list-table::
    :header-rows: 1
@@ -94,12 +93,12 @@ counted:
    * - ``bank_tile.v``
      - 72,367 (72,358 cells and 9 memories)
    * - ``attn_engine.v``
-     - 32,509 (32,503 cells, 2 memories and 4 tiles)
+     - 38,427 (38,421 cells, 2 memories and 4 tiles)
    * - ``attn_engine_flat.v``
-     - 321,973 (4 x 72,367 + 32,505), of which 38 memories
+     - 327,891 (4 x 72,367 + 38,423), of which 38 memories
 
 Read into OpenSTA with the kit's SS Liberty files and the memories'
-views, the flat netlist of run 15 linked with all 321,973 instances. That
+views, the flat netlist of the release build linked with all 327,891 instances. That
 reading is not part of ``make handoff``. ``make handoff-fault`` shows that
 both checks of the hand-off fail on a bad input: the tile read as a black
 box, and a tile pin file with two pins swapped.
@@ -354,7 +353,8 @@ along the east edge of the logic band, none of which holds rows.
      - M2 to M7 (over a tile, M7 only)
      - M4 to M7
      - rails and M5 and M6 straps in the band and the spine, M7 straps
-       every 10.8 um, M8 straps every 20 um, M9 straps every 40 um
+       every 10.8 um (every 5.4 um over a tile, on the tile's M6 straps),
+       M8 straps every 10 um, M9 straps every 40 um
 
 The abstract obstructs M1 to M9 over the whole outline. Nothing of the
 chip may be routed over the engine on those layers, and its supplies
@@ -370,13 +370,18 @@ asynchronous. In ``shift`` both run at 100 MHz from the same pins, and
 ``scan_in[19:0]`` and ``scan_out[19:0]`` carry 20 chains (0 to 15 through
 the tiles, 16 to 19 in the engine).
 
-Inside the engine the tree of ``clk`` runs down the spine to each tile's
-``clk`` pin. The tile pins face the spine 22.1 um from its centre line and
-55.0 um above and below the centre of the plain channels, at (233.16,
-235.16) for ``u_tile0``, (277.40, 235.16) for ``u_tile1``, (233.16,
-125.15) for ``u_tile2`` and (277.40, 125.15) for ``u_tile3``.
+Inside the engine one matched trunk runs from the ``clk`` pin down the
+spine's centre line to the crossing of the spine and the channels, and
+four branches of equal length reach the tile ``clk`` pins
+(:doc:`plan` describes the structure). The tile pins face the spine
+22.1 um from its centre line and 55.0 um above and below the centre of the
+plain channels, at (233.16, 235.16) for ``u_tile0``, (277.40, 235.16) for
+``u_tile1``, (233.16, 125.15) for ``u_tile2`` and (277.40, 125.15) for
+``u_tile3``. The engine's own registers hang on a separate tree from the
+same pin, delayed at its root so that its boundary registers meet the
+tiles' registers.
 
-.. list-table:: Clock insertion, run 15 (ps)
+.. list-table:: Clock insertion, release build (ps)
    :header-rows: 1
 
    * - Figure
@@ -385,24 +390,25 @@ Inside the engine the tree of ``clk`` runs down the spine to each tile's
      - FF
    * - ``clk`` pin to the engine's port registers, mean
        (``attn_engine.func.CORNER.insertion``)
-     - 607.9
-     - 467.9
-     - 388.9
+     - 536.2
+     - 415.8
+     - 346.8
    * - tile ``clk`` pin to the tile's port registers, mean
        (``bank_tile.func.CORNER.insertion``)
      - 337.3
      - 257.0
      - 211.2
    * - ``clk`` pin to the tile ``clk`` pins, routed
-     - 368.6 to 377.4, ``u_tile2`` 408.7
+     - 249.6 to 254.1
      - not timed
-     - 229.1 to 231.0, ``u_tile2`` 264.7
+     - 159.1 to 162.8
 
 The timing models carry the insertion in their arcs, so you balance your
-tree against the engine's ``clk`` pin alone. The tile pin arrivals were
-timed on the final database of run 15 with its own extraction. ``u_tile2``
-is reached about 35 ps after the others through its long branch, which is
-the open item of the boundary budget in :doc:`plan`.
+tree against the engine's ``clk`` pin alone. The insertion files count
+the registers that meet the engine's ports through any logic, and
+sign-off's port-register mean, which counts only those behind buffers,
+is 573.8 ps at SS, 434.1 ps at TT and 355.3 ps at FF. The tile pin arrivals were timed by ``make
+flat-timing`` on the sign-off layout and parasitics of the release build.
 
 Power
 -----
@@ -418,16 +424,16 @@ pad. If your bump array differs, rerun the analysis with your points,
 because the static drop depends on them.
 
 The static drop limit of 2% per rail is shared as 1.5% in the engine and
-0.5% in each tile, since their drops add. In run 15 the tile reads 0.289%.
-The engine reads 1.061% (VDD) and 1.345% (VSS) in the project's own model
-of the top (``make ir-top``), and 2.04% and 2.08% in the sign-off tool,
-whose figure for a block with hardened tiles is read inside a tile (see
-the README). The sign-off power of the workload is 74.39 mW a tile and
-317.21 mW for the engine at TT.
+0.5% in each tile, since their drops add. On the release build the tile
+reads 0.289%, and the engine 1.088% and 1.183% (VDD and VSS) in the sign-off
+tool and 0.969% and 0.779% in the project's own model of the top
+(``make ir-top``). The sign-off power of the workload is 74.39 mW a tile
+and 318.58 mW for the engine at TT.
 
 Status
 ------
 
-The views come from the best routed databases, and the engine is not
-signed off. What is open, and why, is listed in the README and in
-``signoff/pending``.
+The views come from the databases of release 1.0, which both sign-off
+runs pass. What stays open, a failing project check of two surviving
+mutants that no port of the engine is shown to see, is listed in the
+README and in ``signoff/pending``.

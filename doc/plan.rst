@@ -393,10 +393,12 @@ cut to meet that estimate, and area recovery at this function is work for
 a later release.
 
 The tables give each unit's first estimate, its trial synthesis at 8 lanes
-and its routed count in run 15 (``runs/15_rebuild_and_signoff.rst``),
-counted by instance path in the final database. Cells that the flow adds
-at the top of a level (clock tree, hold and repair buffers) have rows of
-their own, and the memories are counted apart.
+and its routed count in the release build (``runs/18_clock_eco_signoff.rst``),
+counted by instance path in the final database by
+``scripts/cell_units.py``. Clock cells and the hold and repair buffers
+that the flow adds at the top of a level have rows of their own, and
+those it adds inside a unit count with the unit. The memories are counted
+apart.
 
 .. list-table:: Cells of one bank tile
    :header-rows: 1
@@ -404,23 +406,23 @@ their own, and the memories are counted apart.
    * - Unit
      - First estimate
      - Trial synthesis
-     - Routed, run 15
+     - Routed, release
    * - bank port (address, write path, 4:1 select, block exponents)
      - 3,500
      - 8,193
-     - 9,903
+     - 9,902
    * - query registers and alignment
      - 2,500
      - 2,528
-     - 2,540
+     - 2,530
    * - lane operand and crossbar input registers
      -
      - 2,390
-     - 2,628
+     - 2,626
    * - score lanes
      - 5,500
      - 4,832
-     - 4,780
+     - 4,773
    * - online softmax (logit, rescale, sum, weight)
      - 5,500
      - 9,229
@@ -432,19 +434,19 @@ their own, and the memories are counted apart.
    * - value lanes (128 accumulators of 41 bits)
      - 7,500
      - 22,644
-     - 23,002
+     - 22,983
    * - result drain (normalization and BF16)
      - with the value lanes
      - 9,548
-     - 9,865
+     - 9,864
    * - control, clock gates and glue
      - 500
      - 302
-     - 318
+     - 324
    * - clock tree, hold buffers, repair buffers
      -
      -
-     - 3,787, 1,979, 1,884
+     - 3,827, 1,979, 1,878
    * - tile total
      - 25,000
      - 61,849
@@ -460,55 +462,55 @@ their own, and the memories are counted apart.
    * - Unit
      - First estimate
      - Trial synthesis
-     - Routed, run 15
+     - Routed, release
    * - query intake
      - 3,000
      - 4,841
-     - 4,962
+     - 5,201
    * - append path and write bus
      - 1,000
      - 1,424
-     - 2,211
+     - 2,212
    * - sink store port
      - 800
      - 1,541
-     - 2,607
+     - 2,437
    * - sequencer, step control and append arbiter
      - 1,200
      - 403
-     - 426
+     - 430
    * - crossbar
      - 3,500
      - 3,700
-     - 3,859
+     - 3,861
    * - result gather, normalization and BF16 formatting
      - 4,500
      - 5,805
-     - 6,880
+     - 6,699
    * - register port and registers
      - 1,500
      - 1,035
-     - 1,103
+     - 1,227
    * - reset synchronizer and glue
      -
      - 69
-     - 35
+     - 67
    * - clock tree, hold buffers, repair buffers
      -
      -
-     - 2,159, 4,189, 4,072
+     - 2,662, 9,573, 4,052
    * - top total
      - 15,500
      - 18,818
-     - 32,503
+     - 38,421
    * - memories (2 ``fakeram_256x64``)
      - 2
      - 2
      - 2
 
 The block is 4 x 61,849 + 18,818 = 266,214 cells after trial synthesis
-(265,076 in the synthesis of run 15) and 4 x 72,358 + 32,503 = 321,935
-routed, 2.8 times the specification's estimate. The large differences have
+(265,034 in the synthesis of the release build) and 4 x 72,358 + 38,421 =
+327,853 routed, 2.85 times the specification's estimate. The large differences have
 these causes:
 
 * Value lanes. The 128 accumulators are 41 bits wide, so that no step can
@@ -523,12 +525,14 @@ these causes:
   codes. The estimate had no storage for them.
 * Flops. Every flop is a ``DFFHQNx1``, because the kit's ``DFFHQx4`` has no
   scan twin, and where the logic cannot take the inverted output an
-  inverter follows it. In the synthesis of run 15 the tile has 11,835
+  inverter follows it. In the synthesis of the release build the tile has 11,835
   flops (19% of its cells), and 3,689 of them have an inverter on the
   output. None of the accumulators' flops has one.
 * Routing adds the clock tree, hold buffers (the memory inputs need about
-  50 ps of hold) and repair buffers: 7,650 cells a tile and 10,420 in the
-  top in run 15.
+  50 ps of hold) and repair buffers: 7,684 cells a tile and 16,287 in the
+  top in the release build. The top's ECO repairs hold to a 20 ps margin
+  on its own extraction, for the boundary paths (see Boundary budget),
+  and 9,573 of its cells are hold buffers.
 
 Floorplan
 ---------
@@ -623,14 +627,18 @@ Channels. The plain channels are 12 um, the specification's largest, and
 11.98 um as placed after the track shift. They carry no logic of the top.
 The tile's pin channels are 19 um for the reason above.
 
-Power grid. The engine draws 317.21 mW at TT in the workload, 453 mA at
+Power grid. The engine draws 318.6 mW at TT in the workload, 455 mA at
 0.7 V, of which each tile draws 106 mA. The 120 VDD bumps therefore carry
-3.8 mA each, and over a tile the 21 or 22 VDD straps of M7 (10.8 um pitch)
-carry about 5 mA each into the tile's M6 straps (5.4 um pitch). The drop
-budget is 10.5 mV in the top (1.5% of 0.7 V) and 3.5 mV in a tile (0.5%).
-The score buffer is 8.36 um wide, so at the tile's 5.4 um pitch it met one
-strap pair and dropped 0.508%. The macro grid at 2.7 um gives it three
-(``runs/09_tile_grid_and_eco.rst``), and the tile of run 15 reads 0.289%.
+3.8 mA each. Over a tile the M7 pairs stand at the tile's own M6 strap
+pitch of 5.4 um, with a via at every crossing, so the 43 VDD straps of M7
+over a tile carry about 2.5 mA each into the tile's M6 straps, half of
+what the core's 10.8 um pitch gave them. M8 pairs every 10 um halve the
+run of each M7 strap between two feeds (``runs/16_matched_clock_grid_and_hold.rst``).
+The drop budget is 10.5 mV in the top (1.5% of 0.7 V) and 3.5 mV in a
+tile (0.5%). The score buffer is 8.36 um wide, so at the tile's 5.4 um
+pitch it met one strap pair and dropped 0.508%. The macro grid at 2.7 um
+gives it three (``runs/09_tile_grid_and_eco.rst``), and the released tile
+reads 0.289%.
 
 Clock pins. The top's ``clk`` enters at x = 255.28 um, the spine's centre
 line. The tile's ``clk`` pin at R0 sits 49.0 um up its east edge, between
@@ -655,56 +663,71 @@ Clock structure
 
 Each tile has its own tree from its ``clk`` pin, built and signed off with
 the tile. Its port registers are balanced to one window (47.8 ps against
-sign-off's 62.5 ps in run 15), and its view records their mean insertion
-from the pin, which the top balances against.
+sign-off's 62.5 ps), and its view records their mean insertion from the
+pin (337.3 ps at SS, 257.0 ps at TT, 211.2 ps at FF), which the top
+balances against.
 
-The top's tree as built in run 15 comes from the tree builder, with
-LVT buffers and a tree of its own for the memories and tiles. A BUFx12f
-then drives each tile's clock pin from beside the tile edge, and each
-clock net longer than 80 um gets a repeater halfway. Up to eight rounds at
-SS on the placement estimate then delay, by one BUFx4 each, every leaf
-cluster and every tile clock pin that comes more than 18 ps ahead of a
-target, the 90th percentile of the arrivals at the top's boundary
-registers. A tile pin counts with the mean port-register insertion of the
-tile's view. The tree stage balanced the four tile pins within 9 ps on
-estimates. Routed, ``u_tile2``'s branch runs about 120 um south from its
-leaf buffer, and its pin is reached 31 to 40 ps after the other three:
+The top's ``clk`` enters at the middle of the north edge, above the spine,
+and feeds two structures from the same pin:
 
-.. list-table:: Tile clock pin arrival on the routed top of run 15 (ps)
+- The tile trunk (``flow/tile_clock.tcl``). Four BUFx12f run down the
+  spine's centre line to a buffer at the crossing of the spine and the
+  channels (255.28, 180.16). From there four branches of the same length,
+  layers and buffers, one BUFx12f at 2 um from the crossing and one 2 um
+  outside each pin, reach the four tile ``clk`` pins, which the floorplan
+  places symmetrically about that point. The trunk and branches are
+  routed at double width and spacing and built before the tree builder
+  runs, with the tiles disconnected from ``clk``, so the builder never
+  rebuffers them. Matched branches track each other across corners and
+  across the extraction, where an earlier balance of unlike branches on
+  placement estimates left ``u_tile2`` 40 ps late once routed.
+- The register tree. The tree builder clusters the top's registers and
+  memories with LVT BUFx12f and BUFx8 buffers. Because the tiles' port
+  registers are reached through the trunk and the tiles' own trees, the
+  register tree is then delayed at its root by BUFx4 stages until the
+  90th percentile of the top's boundary registers meets the tiles' mean
+  port-register arrival (``flow/balance_clock.tcl``), and up to eight
+  rounds at SS delay every leaf cluster that comes more than 18 ps ahead
+  of that target. Clock nets longer than 80 um get a repeater halfway.
+  The routed top holds 3 root delay stages, 53 delay buffers of the tree
+  builder and 791 balance buffers.
+
+Leaf balancing can only delay, so a cluster that is late after the tree
+stays late. The latest is ``u_reg_core`` beside the west register port,
+fed from the spine over two 215 um repeater chains. After the ECO, a
+scripted stage on the routed top (``flow/clock_speedup.tcl``) swaps the
+clock buffers above such a cluster to their SLVT twins. A buffer is
+swapped when every register under it arrives after the mean of the port
+registers and one of its port registers more than 40 ps after it, at SS.
+An SLVT twin has the same layout and pins as the LVT cell, so the swap
+moves no cell and no wire. On the release build it swapped 9 buffers and
+took the latest port register from 76.4 to 49.8 ps after the mean in the
+stage's own measure (late-derated arrivals at SS).
+
+.. list-table:: Clock arrival on the routed top, release build (ps)
    :header-rows: 1
 
-   * - Corner
-     - ``u_tile0``
-     - ``u_tile1``
-     - ``u_tile2``
-     - ``u_tile3``
-     - Spread
-   * - SS
-     - 377.4
-     - 368.6
-     - 408.7
-     - 376.3
-     - 40.1
-   * - FF
-     - 231.0
-     - 229.1
-     - 264.7
-     - 229.5
-     - 35.6
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` pin to the tile ``clk`` pins, spread
+     - 249.6 to 254.1, 4.5
+     - not timed
+     - 159.1 to 162.8, 3.6
+   * - ``clk`` pin to the top's port registers, mean (sign-off)
+     - 573.8
+     - 434.1
+     - 355.3
+   * - Port-register skew, latest or earliest from the mean (sign-off,
+       limit 62.5)
+     - 43.4 (64.2 before the ECO)
+     - 49.4 (60.7)
+     - 54.7 (61.4)
 
-The arrivals were timed on the final database of run 15 with its own
-extraction (``build/attn_engine/parasitics/6_final.spef``).
-
-The top's branches to the four tile clock pins are being redesigned as a
-matched structure from the centre crossing. One trunk runs from the
-``clk`` pin down the spine's centre line to the crossing, and from there
-four branches of the same length, the same layers and the same buffers
-reach the four pins, which the floorplan places symmetrically about that
-point. Matched branches track each other across corners and across the
-extraction, where a balance made of unlike branches on placement
-estimates did not. The figures of the new structure (trunk and branch
-delays, the spread at the tile pins at SS and FF, and the boundary hold)
-will be filled in from the release run.
+The tile pin arrivals come from ``make flat-timing`` on the sign-off
+layout and parasitics of the release build (``runs/18_clock_eco_signoff.rst``),
+and the port-register figures from the top's sign-off run of that build.
 
 Boundary budget
 ---------------
@@ -724,40 +747,42 @@ The budget across the boundary has two parts:
 
    * - Budget
      - Limit
-     - Run 15
+     - Release build
    * - Spread of clock arrival at the four tile ``clk`` pins, routed top
        with its extracted parasitics, SS and FF
      - 10 ps
-     - 40.1 ps at SS, 35.6 ps at FF (open)
+     - 4.5 ps at SS, 3.6 ps at FF
    * - Hold slack at FF on every boundary path, in flat timing of both
        levels with their parasitics
      - at least 5 ps
-     - +0.3 ps, outputs of ``u_tile3`` (open)
+     - +10.0 ps, ``u_tile3`` outputs to the crossbar
 
 These replace the first budget of at most 20 ps between any top and tile
 boundary register (design review R11, amended as R11a). No tree can meet
 that one, because each level's own port registers already spread over 60
-to 80 ps within sign-off's 62.5 ps port window (79.7 ps in the top and
-59.8 ps in each tile at SS in run 15). Both parts of the present budget
-are open in run 15, and the matched clock structure above is meant to
-close them.
+to 80 ps within sign-off's 62.5 ps port window. Both parts pass on the
+release build. The top's ECO repairs hold to 20 ps on its own
+extraction, which equals sign-off's within about 1 ps (the correlation of
+``runs/16_matched_clock_grid_and_hold.rst``), so the boundary keeps its
+margin after the reroute.
 
 Power
 -----
 
-Sign-off's power check of run 15 ran the bench's sustained workload
-(``test=workload``, 114.6 us) in the ``func`` mode at TT and found
-74.39 mW a tile and 317.21 mW for the engine, which counts each tile at
+Sign-off's power check of the release build ran the bench's sustained
+workload (``test=workload``, 114.6 us) in the ``func`` mode at TT and found
+74.39 mW a tile and 318.58 mW for the engine, which counts each tile at
 its own figure. The tables split those figures by unit. They are sums of
 sign-off's per-instance power table of each level
-(``build/signoff/LEVEL/power/instances.tsv``) by instance path. Each
-memory counts with its Liberty power plus the specification's estimate for
-an active macro (4 mW for a 256x128, 2 mW for a smaller one), which
-sign-off adds. The memory views are typical only, and the activity comes
-from a run without cell delays, so glitch power is left out and every
-figure is an estimate.
+(``build/signoff/LEVEL/power/instances.tsv``) by instance path, made by
+``scripts/power_units.py``. Each memory counts with its Liberty power plus
+the specification's estimate for an active macro (4 mW for a 256x128,
+2 mW for a smaller one), which sign-off adds. Clock cells and the hold and
+repair buffers of the whole level have rows of their own. The memory
+views are typical only, and the activity comes from a run without cell
+delays, so glitch power is left out and every figure is an estimate.
 
-.. list-table:: Power of one bank tile, run 15 (mW)
+.. list-table:: Power of one bank tile, release build (mW)
    :header-rows: 1
 
    * - Unit
@@ -767,29 +792,29 @@ figure is an estimate.
    * - score buffer memory
      - 6.43
    * - value lanes
-     - 5.17
+     - 4.92
    * - clock tree
-     - 4.78
+     - 4.81
    * - bank port logic
-     - 2.80
+     - 2.37
    * - score lanes
-     - 1.66
+     - 1.60
+   * - repair and hold buffers
+     - 1.41
    * - online softmax
      - 0.88
    * - lane operand and crossbar input registers
-     - 0.80
+     - 0.71
    * - score store and reciprocal
-     - 0.39
-   * - repair and hold buffers
-     - 0.56
+     - 0.38
    * - result drain
-     - 0.25
-   * - query registers, clock gates and glue
-     - 0.14
+     - 0.24
+   * - query registers, port registers and glue
+     - 0.13
    * - tile total
      - 74.39
 
-.. list-table:: Power of the engine, run 15 (mW)
+.. list-table:: Power of the engine, release build (mW)
    :header-rows: 1
 
    * - Unit
@@ -799,25 +824,25 @@ figure is an estimate.
    * - 2 sink memories
      - 8.60
    * - clock tree
-     - 5.07
+     - 6.20
    * - crossbar
-     - 3.05
+     - 3.04
    * - query intake
      - 1.29
-   * - sink store port
-     - 0.46
    * - repair and hold buffers
-     - 0.42
+     - 0.86
+   * - sink store port
+     - 0.35
    * - result gather
-     - 0.32
-   * - append path
-     - 0.17
+     - 0.30
    * - register port and registers
      - 0.15
+   * - append path
+     - 0.11
    * - sequencer, step control, reset synchronizer and glue
-     - 0.12
+     - 0.11
    * - engine total
-     - 317.21
+     - 318.58
 
 The memories take 76% of a tile's power and the clock tree 6%. Among the
 logic, the value lanes with their 41-bit accumulators draw the most. The

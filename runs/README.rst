@@ -362,6 +362,16 @@ them.
      - 0
      - 0
      - 199,272 die
+   * - ``18_clock_eco_signoff``
+     - ``341ed09``
+     - ``attn_engine``
+     - sign-off (``SIGNOFF PASS``)
+     - +33.5
+     - 0
+     - +13.6 FF
+     - 0
+     - 0
+     - 199,272 die
 
 Records
 -------
@@ -411,6 +421,9 @@ Records
 * ``17_release_signoff.rst``: the release build from an empty build
   folder; the tile signed off byte for byte, the top failing port skew
   alone, every own check passing, and the top rebuilt byte for byte.
+* ``18_clock_eco_signoff.rst``: the clock ECO on the routed top that
+  closes its port-register skew, the top's sign-off on it, and the own
+  checks on the release build.
 
 ``signoff.csv`` holds the figures of each level's last complete sign-off
 run on a layout that ``make`` builds; ``signoff run --record`` writes it

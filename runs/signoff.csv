@@ -10,8 +10,8 @@ attn_engine,exceptions,10
 attn_engine,hold_slack_ns,0.013561
 attn_engine,max_delays_ns,1.25
 attn_engine,period_ns,1.25
-attn_engine,power_mw,318.569
-attn_engine,setup_slack_ns,0.031363
+attn_engine,power_mw,318.579
+attn_engine,setup_slack_ns,0.033525
 attn_engine,step_cycles_at_16_lanes,8477
 attn_engine,synth_cells,18790
 attn_engine,timed_endpoints,32772

@@ -11,57 +11,70 @@ crossbar in the top level (`attn_engine`), with 38 SRAM macros in all.
 
 ![Routed top level of the release run](runs/img/attn_engine_routed.png)
 
-The picture is the routed top of the release run (`runs/17_release_signoff.rst`):
+The picture is the routed top of release 1.0 (`runs/18_clock_eco_signoff.rst`):
 the four bank tiles around the spine, the north band with the three
 256-bit interfaces, and the two sink memories in the spine.
 
 ## Status
 
-The bank tile is **signed off**: the release build (`runs/17_release_signoff.rst`)
-rebuilt it byte for byte from an empty build folder, and `signoff run
-signoff/bank_tile.toml` ends `SIGNOFF PASS bank_tile: 28 passed`. The top,
-and so the design, is **not signed off**: its sign-off run on the same
-build ends `SIGNOFF FAIL attn_engine (not signed off): 28 passed; failed: clocks`, on one item. Port-register skew at SS is
-64.2 ps against 62.5 ps, where the `u_reg_core` cluster at the west end of
-the north band is clocked 64.2 ps after the mean of the top's 846 port
-registers. Every other item of the top passes, static IR among them, and
-so do all of the project's own checks: flat timing of both levels, the
-boundary budget, the IR stand-in, the design targets, scan shift, the
-four-state reset and the bank latency test.
+The design is **signed off** at both levels. On the release build,
+`signoff run signoff/bank_tile.toml` ends `SIGNOFF PASS bank_tile: 28
+passed` (`runs/17_release_signoff.rst`) and `signoff run
+signoff/attn_engine.toml` ends `SIGNOFF PASS attn_engine: 29
+passed`
+(`runs/18_clock_eco_signoff.rst`). All of the project's own checks pass
+on the same build: flat timing of both levels, the boundary budget, the
+IR stand-in, the design targets, scan shift, the four-state reset and the
+bank latency test. One project check stays failing and listed: `make
+mutant-proofs` (below).
 
-The top's clock and grid were rebuilt in this release (`runs/16_matched_clock_grid_and_hold.rst`).
-The four tile clock pins now hang on one matched structure from the
-crossing of the spine and the channels, and are reached within 4.5 ps of
-each other at SS and 3.6 ps at FF on the routed top (40.1 ps and 35.7 ps
-before). M7 pairs over the tiles at the tiles' own strap pitch and M8
-pairs every 10 um took sign-off's static IR of the top under its 1.5%.
-The ECO repairs the top's hold to a margin set from a measured
-correlation of both extractions, and the top now rebuilds byte for byte
-through detailed routing.
+The top's last miss, port-register skew at SS (64.2 ps against 62.5 ps in
+run 17), was closed by a scripted clock ECO on the routed top
+(`flow/clock_speedup.tcl`, stage `5_4_clock_eco`). The `u_reg_core`
+cluster beside the west register port hangs 215 um from the register
+tree's spine, and leaf balancing can only delay. The ECO swaps the nine
+clock buffers above it, whose registers all come after the mean, to their
+SLVT twins, which share the LVT cells' layout, so no cell or wire moves.
+The skew is now 43.4, 49.4 and 54.7 ps at SS, TT and FF.
+
+The top's clock and grid were rebuilt in run 16. The four tile clock pins
+hang on one matched structure from the crossing of the spine and the
+channels and are reached within 4.5 ps of each other at SS and 3.6 ps at
+FF. M7 pairs over the tiles at the tiles' own strap pitch and M8 pairs
+every 10 um keep the top's static IR under its 1.5%. The ECO repairs the
+top's hold to a margin set from a measured correlation of both
+extractions, and the top rebuilds byte for byte at 8 threads.
 
 The outline has been fixed since RTL freeze: a tile of 233.28 x 174.15 um
-and a die of 510.56 x 390.30 um (199,272 um2), both now locked as goals.
+and a die of 510.56 x 390.30 um (199,272 um2), both locked as goals.
 
-The block is 2.8 times the requirement's estimate of about 115,000 cells
-(321,935 routed), because that estimate left out the 41-bit accumulators of
-the value lanes, the drain normalizers and the block exponents held in
-flops. The plan now holds the trial synthesis figures (about 62,000 cells a
-tile, 19,000 in the top, 266,000 after synthesis), and `make targets` holds
-each level to them and to the locked ceilings.
+The block is 2.85 times the requirement's estimate of about 115,000 cells
+(327,853 routed), because that estimate left out the 41-bit accumulators
+of the value lanes, the drain normalizers and the block exponents held in
+flops. The plan holds the trial synthesis figures (about 62,000 cells a
+tile, 19,000 in the top, 266,000 after synthesis), and `make targets`
+holds each level to them and to the locked ceilings.
 
 ## Release 1.0
 
-Release 1.0 is the build of commit `ee69e5d`, made from an empty build
-folder by the `make signoff` sequence and recorded in
-`runs/17_release_signoff.rst`. Its hand-off views (`make handoff`, 35
-files with their SHA-256 list, `doc/integration.rst`) come from that
-build. It is **not signed off**, so no release tag was set. What stays
-open, each a row of `signoff/pending`:
+Release 1.0 is tagged `v1.0`. Its figures come from the top's sign-off
+at commit `341ed09` and the tile's at `ee69e5d`, and the commits up to the
+tag add only documents, run records, the text of the pending row and the
+scripts that count the plan's size and power tables. Its
+databases are the release build of `runs/17_release_signoff.rst`, made
+from an empty build folder by the `make signoff` sequence at `ee69e5d`,
+continued by make at `aef35a4` with the clock ECO stage (content stamps
+reran only that stage, the fill and the GDS). The tile is run 17's, byte
+for byte. A second clone rebuilt the top's ECO, final database and GDS
+with the same SHA-256. The hand-off views (`make
+handoff`, 35 files with their SHA-256 list, `doc/integration.rst`) come
+from that build. What stays open, a row of `signoff/pending`:
 
-- Port-register skew of the top at SS, 64.2 ps against 62.5 ps (5 of 846
-  registers, all in `u_reg_core`). The next step is a scripted ECO that
-  gives that cluster a faster leaf, then a new sign-off run of the top.
-- `make mutant-proofs` fails for mutants 90 and 20 (below).
+- `make mutant-proofs` fails for mutants 90 and 20. `make mutant-cases`
+  shows both at the tile's ports (`res_data` after a 24-cycle reset), so
+  they are not equivalent there and no proof of them can pass. The
+  sequences that show them are ones the top never sends, and the engine's
+  ports are not shown to differ.
 
 Seven mutants survive sign-off's draw: 22, 90 and 95 in the tile, and 4,
 20, 29 and 105 in the top. Mutant 10, which started every step one or two
@@ -73,15 +86,17 @@ once the reset has been held for its specified 24 cycles. It also proves
 that two tiles on the top's shared inputs report `pass_done` and raise
 `res_valid` in the same cycles, and that lockstep keeps 29 off the top's
 ports, although only an assertion in the RTL could catch it, since the
-bench uses the ports alone. 90 and 20 stay unproven. Each leaves a
-difference after the reset at an instance that the proof cuts out (the
-weight code in 90, query word 6 in 20), and proofs of the whole tile
-without cuts end undecided after 20 minutes each. 22 needs a BF16 result
-exponent of 0 or less, which takes a softmax sum with an FP32 exponent
-field of at least 245, while 528 weights of at most 255 stay below 2^18
-(a field of at most 144). 4 changes the value to which a step clears the
-sum, which only ever meets the zero factor of the step's first token. The
-tool runs at most twelve bench entries, and both levels use all twelve.
+bench uses the ports alone. 90 and 20 differ at the tile's ports after a
+full reset (`make mutant-cases`): 90 keeps the valid bits of the cycles
+before the reset, so a weight code loads during the reset and a value pass
+that starts without a score lookup uses it, and 20 leaves query word 6 unloaded in reset, so a
+score pass that starts without a query load reads another score. 22 needs
+a BF16 result exponent of 0 or less, which takes a softmax sum with an
+FP32 exponent field of at least 245, while 528 weights of at most 255 stay
+below 2^18 (a field of at most 144). 4 changes the value to which a step
+clears the sum, which only ever meets the zero factor of the step's first
+token. The tool runs at most twelve bench entries, and both levels use
+all twelve.
 
 ## Targets
 
@@ -89,33 +104,35 @@ tool runs at most twelve bench entries, and both levels use all twelve.
 | --- | --- | --- | --- |
 | Core clock at sign-off, tile: setup / hold, both modes, SS to FF | no violation | +11.3 ps / +2.9 ps | `runs/17_release_signoff.rst` |
 | Port-register skew at sign-off, tile | 62.5 ps | 47.8 ps | `runs/17_release_signoff.rst` |
-| Core clock at sign-off, top: setup / hold, both modes, SS to FF | no violation | +31.4 ps / +13.6 ps | `runs/17_release_signoff.rst` |
-| Port-register skew at sign-off, top | 62.5 ps | 64.2 ps at SS (open) | `runs/17_release_signoff.rst` |
-| Flat timing of both levels, func setup SS / hold SS, FF | no violation | +11.3 ps / +24.6 ps, +2.9 ps (shift: +587.9 ps / +24.6 ps, +2.9 ps) | `make flat-timing` in `runs/17_release_signoff.rst` |
-| Tile clock pin spread on the routed top, SS / FF (R11a) | 10 ps | 4.5 ps / 3.6 ps | `make flat-timing` in `runs/17_release_signoff.rst` |
-| Flat hold on the boundary paths at FF (R11a) | at least 5 ps | +9.6 ps | `make flat-timing` in `runs/17_release_signoff.rst` |
+| Core clock at sign-off, top: setup / hold, both modes, SS to FF | no violation | +33.5 ps / +13.6 ps | `runs/18_clock_eco_signoff.rst` |
+| Port-register skew at sign-off, top, SS / TT / FF | 62.5 ps | 43.4 / 49.4 / 54.7 ps | `runs/18_clock_eco_signoff.rst` |
+| Clock-pin slew at sign-off, top, TT | 60 ps | 49.4 ps | `runs/18_clock_eco_signoff.rst` |
+| Flat timing of both levels, func setup SS / hold SS, FF | no violation | +11.3 ps / +24.6 ps, +2.9 ps (shift: +587.7 ps / +24.6 ps, +2.9 ps) | `make flat-timing` in `runs/18_clock_eco_signoff.rst` |
+| Tile clock pin spread on the routed top, SS / FF (R11a) | 10 ps | 4.5 ps / 3.6 ps | `make flat-timing` in `runs/18_clock_eco_signoff.rst` |
+| Flat hold on the boundary paths at FF (R11a) | at least 5 ps | +10.0 ps | `make flat-timing` in `runs/18_clock_eco_signoff.rst` |
 | Global route overflow, tile / top | 0 | 0 / 0 | `runs/17_release_signoff.rst` |
 | Router markers, tile / top | 0 | 0 / 0 | `runs/17_release_signoff.rst` |
-| Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | sign-off's bench in `runs/17_release_signoff.rst` |
-| Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair, at 8 and 16 lanes | `make latency` in `runs/17_release_signoff.rst` |
-| Cells after synthesis against the plan, tile / top / block | within 10% of 62,000 / 19,000 / 266,000 | 61,561 / 18,790 / 265,034 | `make targets` in `runs/17_release_signoff.rst` |
-| Cells after synthesis against sign-off's ceiling (1.5 x locked `cells`), tile / top | 75,000 / 45,000 | 61,561 / 18,790 | sign-off runs of `runs/17_release_signoff.rst` |
-| Routed cells of the block against the plan | within 10% of about 322,000 | 327,853 (2.85 times the requirement's 115,000) | `make targets` in `runs/17_release_signoff.rst` |
-| Outline, tile / top | 40,626 / 199,272 um2 | 40,626 / 199,272 um2 | sign-off runs of `runs/17_release_signoff.rst` |
-| Bench coverage, lines and branches | 90% | tile 98.4% / 97.1%, top 99.1% / 98.4% | sign-off runs of `runs/17_release_signoff.rst` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | tile 29 / 18, top 27 / 19 | sign-off runs of `runs/17_release_signoff.rst` |
-| Tile utilization at RTL freeze | 53% | 52.9% placed | `make targets` in `runs/17_release_signoff.rst` |
-| Plain channels between tiles | 12 um | 11.98 um | `make targets` in `runs/17_release_signoff.rst` |
-| SLVT share over all levels | 25% of cells | 8.3% (routed) | `make targets` in `runs/17_release_signoff.rst` |
-| Scan chains shift end to end | every chain | 20 of 20 on the routed top, 4 of 4 in the tile | `make scan-shift` in `runs/17_release_signoff.rst` |
-| Static IR drop, top / tile | 1.5% / 0.5% | sign-off 1.088% / 1.183% (pass), `make ir-top` 0.969% / 0.779%; tile 0.289% | `runs/17_release_signoff.rst` |
-| DRC and LVS, tile / top | clean | both pass at both levels | `runs/17_release_signoff.rst` |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 20 of 20 steps pass, 17.2 minutes | `make ci` in a fresh clone of `ee69e5d` |
+| Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | sign-off's bench in `runs/18_clock_eco_signoff.rst` |
+| Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair, at 8 and 16 lanes | `make latency` in `runs/18_clock_eco_signoff.rst` |
+| Cells after synthesis against the plan, tile / top / block | within 10% of 62,000 / 19,000 / 266,000 | 61,561 / 18,790 / 265,034 | `make targets` in `runs/18_clock_eco_signoff.rst` |
+| Cells after synthesis against sign-off's ceiling (1.5 x locked `cells`), tile / top | 75,000 / 45,000 | 61,561 / 18,790 | sign-off runs of runs 17 and 18 |
+| Routed cells of the block against the plan | within 10% of about 322,000 | 327,853 (2.85 times the requirement's 115,000) | `make targets` in `runs/18_clock_eco_signoff.rst` |
+| Outline, tile / top | 40,626 / 199,272 um2 | 40,626 / 199,272 um2 | sign-off runs of runs 17 and 18 |
+| Bench coverage, lines and branches | 90% | tile 98.4% / 97.1%, top 99.1% / 98.4% | sign-off runs of runs 17 and 18 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | tile 29 / 18, top 27 / 19 | sign-off runs of runs 17 and 18 |
+| Tile utilization at RTL freeze | 53% | 52.9% placed | `make targets` in `runs/18_clock_eco_signoff.rst` |
+| Plain channels between tiles | 12 um | 11.98 um | `make targets` in `runs/18_clock_eco_signoff.rst` |
+| SLVT share over all levels | 25% of cells | 8.3% (routed) | `make targets` in `runs/18_clock_eco_signoff.rst` |
+| Scan chains shift end to end | every chain | 20 of 20 on the routed top, 4 of 4 in the tile | `make scan-shift` in `runs/18_clock_eco_signoff.rst` |
+| Static IR drop, top / tile | 1.5% / 0.5% | sign-off 1.088% / 1.183% (pass), `make ir-top` 0.969% / 0.779%; tile 0.289% | `runs/18_clock_eco_signoff.rst`, tile `runs/17_release_signoff.rst` |
+| Power of the workload at TT, tile / engine | reported | 74.39 / 318.58 mW | sign-off runs of runs 17 and 18 |
+| DRC and LVS, tile / top | clean | both pass at both levels | sign-off runs of runs 17 and 18 |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 22 of 22 steps pass, 19.7 minutes | `make ci` in a fresh clone of `e038114` |
 
-Every figure comes from the release build of `runs/17_release_signoff.rst`
-at commit `ee69e5d`, except the CI line, which is from a fresh clone of the
-same commit. Later commits change only documents, `runs/` and
-`signoff/pending`.
+The tile's figures come from its sign-off in `runs/17_release_signoff.rst`
+(commit `ee69e5d`), the top's and the project checks' from the same build
+after the clock ECO, `runs/18_clock_eco_signoff.rst`. The CI line is from
+a fresh clone.
 
 ## Using it
 
@@ -128,7 +145,7 @@ off).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, case check, lane-count check, unit benches, bench, coverage and mutants through `signoff`, the bench's step timing fault, bank latency test, reset and overlap-assertion tests and their faults, tile flow through global placement with the floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command: model tests, case check, lane-count check, unit benches, bench, coverage and mutants through `signoff`, the bench's step timing fault, bank latency test, reset and overlap-assertion tests and their faults, the directed mutant cases and their fault, tile flow through global placement with the floorplan check, and `signoff --early` on both levels |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | the top-level bench through `signoff` |
 | `make bench-fault` | the bench's step timing check on RTL whose steps start early, which must fail |
@@ -139,6 +156,7 @@ off).
 | `make flat-timing`, `make ir-top`, `make targets` | the project's own flat timing of both levels, static IR of the top with the tiles' current along their straps, and the design targets (`doc/checks.rst`) |
 | `make reset-x`, `make scan-shift` | the four-state reset simulation and the scan shift through every chain |
 | `make mutant-proofs` | the tiles' lockstep proof, and equivalence proofs of four surviving mutants after a full reset (fails for 90 and 20, see Release 1.0) |
+| `make mutant-cases`, `make mutant-cases-fault` | directed tile cases that show mutants 90 and 20 at the tile's ports; the fault target expects no difference between equal tiles |
 | `make handoff`, `make handoff-fault` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty per mode and corner, hierarchical and flat netlists, SPEF, constraints per mode, pin files and pin tables, with checksums (`doc/integration.rst`); the fault target shows the flat netlist and pin checks failing |
 
 `build/` is scratch space, and every result is rebuilt from the committed
