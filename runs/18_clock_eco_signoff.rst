@@ -99,6 +99,14 @@ databases and GDS:
    * - ``6_final.gds``
      - ``f236913b0e7e1f7a``
 
+A third build, in a fresh clone at ``341ed09`` whose build folder held
+only run 17's tile and the kit's Liberty copies, ran ``make
+attn_engine-gds`` (8 threads, 91 minutes beside other runs) from the
+top's synthesis to its GDS. Every stage equals the release build: among
+them ``4_1_cts.odb`` ``fd4710e9...``, ``5_2_detail_route.odb``
+``57eefbe5...``, ``5_3_eco.odb`` ``bb486ce5...``, and the three files
+above.
+
 Sign-off
 --------
 
@@ -222,8 +230,12 @@ view carries the fast delays.
 Not run or not changed
 ----------------------
 
-The tile was not signed off again, since none of its inputs changed; its
-run 17 verdict and figures stand. CI ran in a fresh clone of
+The tile's inputs did not change, so its run 17 verdict and figures
+stand. Both levels were also run with the release bars, ``signoff run
+--release`` into folders of their own, at ``64c50f2``: the tile ended
+``SIGNOFF PASS bank_tile: 29 passed`` (its 17 recorded figures compared
+equal), and the top ended ``SIGNOFF PASS attn_engine: 30
+passed`` (its 19 recorded figures compared equal). CI ran in a fresh clone of
 ``e038114`` (22 of 22 steps, with the new mutant cases and their fault, in 1,180 s). ``make mutant-proofs`` was not rerun: its inputs did
 not change, and it still fails for 90 and 20 (``signoff/pending``). The
 new ``make mutant-cases`` shows both at the tile's ports.

@@ -22,7 +22,10 @@ The design is **signed off** at both levels. On the release build,
 passed` (`runs/17_release_signoff.rst`) and `signoff run
 signoff/attn_engine.toml` ends `SIGNOFF PASS attn_engine: 29
 passed`
-(`runs/18_clock_eco_signoff.rst`). All of the project's own checks pass
+(`runs/18_clock_eco_signoff.rst`). With the release bars (`signoff run
+--release`), both levels pass again: `SIGNOFF PASS bank_tile: 29 passed`
+and `SIGNOFF PASS attn_engine: 30 passed`, each comparing its recorded
+figures. All of the project's own checks pass
 on the same build: flat timing of both levels, the boundary budget, the
 IR stand-in, the design targets, scan shift, the four-state reset and the
 bank latency test. One project check stays failing and listed: `make
@@ -65,8 +68,10 @@ databases are the release build of `runs/17_release_signoff.rst`, made
 from an empty build folder by the `make signoff` sequence at `ee69e5d`,
 continued by make at `aef35a4` with the clock ECO stage (content stamps
 reran only that stage, the fill and the GDS). The tile is run 17's, byte
-for byte. A second clone rebuilt the top's ECO, final database and GDS
-with the same SHA-256. The hand-off views (`make
+for byte. A fresh clone at `341ed09`, given only the release tile's
+folder, rebuilt the top by `make attn_engine-gds` from synthesis to GDS
+with the same SHA-256 for every database (GDS `f236913b...`), so the
+signed-off top follows from the committed files. The hand-off views (`make
 handoff`, 35 files with their SHA-256 list, `doc/integration.rst`) come
 from that build. What stays open, a row of `signoff/pending`:
 
