@@ -335,8 +335,13 @@ two-flop synchronizer samples the reset input, and only its output resets
 logic, gates a ready or feeds ``reg_err``. A ready output then falls at the
 same edge at which the logic behind it enters reset. The register domain
 keeps its own synchronized copy of the core reset, and ends any access that
-overlaps it with ``reg_err``. After a core reset the core takes a request
-only once it has seen the request low.
+overlaps it with ``reg_err``. The core clears its read data two ``clk``
+cycles after ``rst_n`` falls, while an acknowledge from before the reset can
+still be in the synchronizer, so the port holds each response two
+``reg_clk`` cycles after it sees the acknowledge and ends the access with
+``reg_err`` if its copy of the reset shows in that time. It also holds the
+access fields in its own registers while the request is up. After a core
+reset the core takes a request only once it has seen the request low.
 
 Every functional flop uses synchronous reset, because ASAP7 scan flops have
 no asynchronous reset. The synchronized reset is ORed into every clock-gate

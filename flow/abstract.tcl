@@ -26,8 +26,9 @@ switch $::env(VIEW) {
   }
 }
 
-# Write the mean clock insertion of the port registers, which the top's tree balances against
-# Test and reset ports are left out: their nets reach every flop.
+# Write the mean clock insertion of the port registers on clk, which the top's tree balances against
+# Test and reset ports are left out: their nets reach every flop. Registers of other clocks (the top's reg_clk
+# port) are measured from their own clock and are left out of the figure.
 if {$::env(VIEW) eq "lib"} {
   source flow/boundary.tcl
   set ::boundary {}
@@ -42,7 +43,16 @@ if {$::env(VIEW) eq "lib"} {
   sta::find_timing 1
   set total 0.0
   set count 0
+  set other 0
   foreach name [dict keys $::boundary] {
+    set clocks {}
+    foreach clock [get_property [get_pins $name/CLK] clocks] {
+      lappend clocks [get_name $clock]
+    }
+    if {$clocks ne "clk"} {
+      incr other
+      continue
+    }
     set arrival [clock_arrival [sta::find_pin $name/CLK]]
     if {$arrival ne ""} {
       set total [expr {$total + $arrival}]
@@ -55,5 +65,6 @@ if {$::env(VIEW) eq "lib"} {
   set handle [open $out_dir/abstract/${design}_$corner.insertion w]
   puts $handle [format %.1f [expr {$total / $count}]]
   close $handle
-  puts [format "abstract: %d port registers, mean clock insertion %.1f ps" $count [expr {$total / $count}]]
+  puts [format "abstract: %d port registers on clk, mean clock insertion %.1f ps; %d on other clocks left out" \
+    $count [expr {$total / $count}] $other]
 }

@@ -168,7 +168,9 @@ module append_path
   assign frame_drop      = beat_bad;
   assign frame_drop_sink = beat_sink;
   assign decode_event    = token_done && !prefill_frame;
-  assign at_boundary     = beat_count == '0 && !discarding && !beat_valid && !second_half;
+  // Report a boundary only while no beat can be taken
+  // A clear applied on the edge that takes beat 0 would split the frame.
+  assign at_boundary     = beat_count == '0 && !discarding && !beat_valid && !second_half && !kv_ready;
 
   // Write a window beat to the tile of the token's bank
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank

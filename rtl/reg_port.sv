@@ -65,29 +65,37 @@ module reg_port (
     end
   end
 
+  // Hold the access fields while the request is up
+  // The core samples them up to two clk cycles after the request falls, so
+  // they must not follow the pins on the edge where a reset drops it.
   always_ff @(posedge reg_clk) begin
-    write_enable <= reg_we;
-    address      <= reg_addr;
-    write_data   <= reg_wdata;
+    if (!request) begin
+      write_enable <= reg_we;
+      address      <= reg_addr;
+      write_data   <= reg_wdata;
+    end
   end
 
   // Four-phase handshake with the core
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT,
+    CHECK,
     RESPOND,
     RELEASE
   } port_state_t;
 
   port_state_t state;
+  logic        check_count;
 
   always_ff @(posedge reg_clk) begin
     if (reset) begin
-      state     <= IDLE;
-      request   <= 1'b0;
-      reg_ack   <= 1'b0;
-      reg_err   <= 1'b0;
-      reg_rdata <= '0;
+      state       <= IDLE;
+      request     <= 1'b0;
+      check_count <= 1'b0;
+      reg_ack     <= 1'b0;
+      reg_err     <= 1'b0;
+      reg_rdata   <= '0;
     end
     else begin
       case (state)
@@ -118,10 +126,32 @@ module reg_port (
             state     <= RESPOND;
           end
           else if (acknowledge_sync) begin
+            reg_rdata   <= read_data;
+            check_count <= 1'b0;
+            state       <= CHECK;
+          end
+        end
+
+        // Hold the response until the core reset copy covers the capture
+        // A core reset clears read_data two clk cycles after rst_n falls,
+        // while the acknowledge from before it may still be in the
+        // synchronizer, so the captured data is good only if no reset shows
+        // here within two reg_clk cycles.
+        CHECK: begin
+          if (core_in_reset) begin
+            request   <= 1'b0;
             reg_ack   <= 1'b1;
-            reg_err   <= 1'b0;
-            reg_rdata <= read_data;
+            reg_err   <= 1'b1;
+            reg_rdata <= '0;
             state     <= RESPOND;
+          end
+          else if (check_count) begin
+            reg_ack <= 1'b1;
+            reg_err <= 1'b0;
+            state   <= RESPOND;
+          end
+          else begin
+            check_count <= 1'b1;
           end
         end
 
