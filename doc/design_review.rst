@@ -41,8 +41,10 @@ the test or run that covers it. Bench runs are named by their plusargs
      - A core reset during a register access returns a reset value as a
        good read, and a dropped write can take effect after the reset.
      - high
-     - ``reg_err`` ends every access that overlaps a core reset. After the
-       reset the core takes a request only once it has seen it low.
+     - ``reg_err`` ends an access that overlaps a core reset. A reset that
+       falls less than two ``reg_clk`` cycles before ``reg_ack`` rises can
+       let the access end normally, with its read data still valid. After
+       the reset the core takes a request only once it has seen it low.
      - Bench ``test=core_reset``
    * - R4
      - A data port accepts a beat at the edge where reset takes effect, and

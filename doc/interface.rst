@@ -100,7 +100,8 @@ the register port and ``rst_n`` are synchronous to ``clk``.
    * - ``reg_err``
      - out
      - 1
-     - Valid while ``reg_ack`` is high; 1 when the access was dropped
+     - Valid while ``reg_ack`` is high; 1 when a core reset dropped the
+       access
    * - ``scan_en``
      - in
      - 1
@@ -125,10 +126,11 @@ carries elements ``16*(b mod 8)`` to ``16*(b mod 8)+15`` of query head
 on arrival to sixteen INT8 codes and one word exponent (see :doc:`plan`).
 
 The frame ends at the beat with ``q_last`` high. A frame whose last beat is
-not beat 31, or whose beat 31 has ``q_last`` low, is dropped: it counts in
-``DROPS``, and the port waits for the next frame. In the second case every
-following beat up to and including the next ``q_last`` belongs to the
-dropped frame.
+not beat 31, or whose beat 31 has ``q_last`` low, is dropped, and the port
+waits for the next frame. A dropped frame counts in ``DROPS`` at the edge
+after the beat that ends it is taken, which is beat 31 for a frame that
+overruns. Every beat that follows an overrun, up to and including the next
+``q_last``, belongs to the dropped frame, unless a ``FLUSH`` comes first.
 
 Append frames
 -------------
@@ -137,7 +139,9 @@ An append frame carries one token: 8 beats, K in beats 0 to 3 and V in
 beats 4 to 7. Beat ``b`` carries elements ``32*(b mod 4)`` to
 ``32*(b mod 4)+31`` of K or V. ``kv_exp`` on beat 0 is the K block
 exponent and on beat 4 the V block exponent. ``kv_prefill`` on beat 0
-marks a prefill token. Frame length errors are handled as for queries.
+marks a prefill token. Frame length errors are handled as for queries, with
+beat 7 in place of beat 31. With the window full, a dropped frame also marks
+its slot empty, at the edge at which it counts in ``DROPS``.
 
 The first 16 tokens after a clear are sink tokens and go to the sink
 store. Every later token is a window token. Window token ``n`` (counted
@@ -154,8 +158,10 @@ drain their accumulators in parallel, so no reorder storage is needed. A
 router that wants head-major order must reorder.
 
 ``res_valid`` can stay low between beats, and ``res_ready`` can stall the
-port at any beat. The result of step ``n`` is always delivered before the
-result of step ``n+1``.
+port at any beat. Once ``res_valid`` is high, it stays high, and
+``res_data`` and ``res_last`` stay unchanged, until the beat is taken. The
+result of step ``n`` is always delivered before the result of step
+``n+1``.
 
 Steps and pairing
 -----------------
@@ -194,15 +200,20 @@ drains its result. A prefill append stores its token and runs no step.
      - Applied once no step is running and no decode append is waiting for
        its query, before the next append frame is accepted. Every append
        accepted after the register acknowledge is stored after the clear.
-       A held query is kept, and ``STEPS`` and ``DROPS`` keep counting.
+       A held query and ``SCALE`` are kept, and ``STEPS`` and ``DROPS``
+       keep counting.
    * - ``FLUSH`` written
-     - Applied at once: a held query or a partial query frame is
-       discarded, and a stored decode append that waits for its query is
-       kept as a prefill token. A discarded query does not count in
-       ``DROPS``. Has no effect on a running step.
+     - Applied at once. A held query or a query frame in progress, also one
+       that is being dropped after an overrun, is discarded, and a stored
+       decode append that waits for its query is kept as a prefill token.
+       A discarded query does not count in ``DROPS``. The next query beat
+       starts a new frame, so the rest of a frame that the ``FLUSH`` cut
+       counts in ``DROPS``, unless it is itself a frame of 32 beats. A beat
+       taken while the write is in flight can fall on either side. Has no
+       effect on a running step.
    * - Append frame dropped while the window is full
-     - That slot is marked empty and reads as no token until an append
-       fills it. Every other token is unchanged.
+     - That slot is marked empty and reads as no token until the next
+       window token is written to it. Every other token is unchanged.
 
 .. list-table:: Requests that meet on one resource
    :header-rows: 1
@@ -296,14 +307,21 @@ adds 30 cycles to the score pass and 15 to the value pass.
      - same
      - same
 
-The value pass starts at ``V`` unless the result of the previous step is
-still in the tiles, and then it starts when that result has left them.
-When a ``CLEAR`` waits for the step to end, it is applied at ``E + 1``
-and the next append can be taken at ``E + 3``. Without either, a step
-takes ``E - S`` = 8448 ``W`` + 45 cycles.
-
 The result beats leave in four groups of eight, because the top releases a
 beat from the tiles only against a free place in its 8-beat buffer.
+
+The value pass starts at ``V`` unless the result of the previous step is
+still in the tiles, and then it starts 12 to 16 edges after beat 22 of that
+result is taken, exactly 12 when ``res_ready`` has held beat 22 for at
+least four edges. Without that wait, a step takes ``E - S`` = 8448 ``W`` +
+45 cycles.
+
+When a ``CLEAR`` waits for the step to end, it is applied at ``E + 1`` and
+the next append can be taken at ``E + 3``. Otherwise it is applied at the
+second edge after its issue. A prefill frame that is in progress then, or
+starts at the next edge, is completed first, and the clear follows at the
+second edge after its last beat (the third for a sink token). The next
+append can be taken two edges after the clear.
 
 Sustained steps
 ~~~~~~~~~~~~~~~
@@ -360,9 +378,11 @@ Resets
 ``rst_n`` and ``reg_rst_n`` are each synchronized in every domain that
 they reach, on both edges, so that no flop or port sees a reset edge that
 is not aligned to its clock. A port takes no transfer while the logic
-behind it is in reset. Hold ``rst_n`` low for at least three ``reg_clk``
-periods (30 ns), so that the register domain sees every core reset, and
-``reg_rst_n`` low for at least three ``reg_clk`` periods.
+behind it is in reset. Each clock must run while its reset is low. Hold
+``rst_n`` low for at least three ``clk`` cycles, and for at least three
+``reg_clk`` cycles (30 ns) so that an access in progress sees every core
+reset. Hold ``reg_rst_n`` low for at least three ``reg_clk`` cycles.
+``reg_clk`` can stop while no access is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -375,9 +395,11 @@ periods (30 ns), so that the register domain sees every core reset, and
        returns to its reset value. The window, sinks and counts are
        emptied (as a clear), and a step in progress is abandoned with no
        result. A register access that overlaps the reset ends with
-       ``reg_err`` set. Once the reset is released, ``q_ready`` and
-       ``kv_ready`` rise at the third ``clk`` edge, and the first beat
-       accepted starts a new frame.
+       ``reg_err`` set, unless the reset falls just before ``reg_ack``
+       rises (see Register accesses). Once the reset is released,
+       ``q_ready`` and ``kv_ready`` rise at the third ``clk`` edge, so the
+       first beat can be taken at the fourth edge. The first beat accepted
+       starts a new frame.
    * - ``reg_rst_n`` alone
      - Only the register-port flops are reset. ``reg_ack`` and ``reg_err``
        go low. A running step, the window and the registers in the core
@@ -391,17 +413,24 @@ An access is a four-phase handshake on ``reg_clk``. Hold ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` until
 ``reg_ack`` rises, then lower ``reg_req``; ``reg_ack`` falls after that.
 ``reg_rdata`` and ``reg_err`` are valid while ``reg_ack`` is high. An
-access takes about ten ``reg_clk`` cycles.
+access takes seven ``reg_clk`` cycles from the rise of ``reg_req`` to the
+rise of ``reg_ack``, and ``reg_ack`` falls at the fifth ``reg_clk`` edge
+after ``reg_req`` falls.
 
-When the core is in reset at any time during an access, the access ends
-with ``reg_ack`` and ``reg_err`` high: a read returns zero and a write is
-not performed. After a core reset, the core takes a new request only once
-it has seen ``reg_req`` low, so a dropped access is never performed late.
+An access during which the core is in reset ends with ``reg_ack`` and
+``reg_err`` high. A read then returns zero, and a write is either not
+performed or undone by the reset. Only a core reset that falls less than
+two ``reg_clk`` cycles before ``reg_ack`` rises can let the access end
+normally, with its read data valid. An access raised in the ``reg_clk``
+cycle in which ``rst_n`` rises can also end with ``reg_err``. After a core
+reset, the core takes a new request only once it has seen ``reg_req`` low,
+so a dropped access is never performed late.
 
 Registers
 ---------
 
-Word addresses. Unlisted addresses read zero and ignore writes.
+Word addresses. Unlisted addresses read zero and ignore writes. Writes to
+RO registers are ignored. These accesses end with ``reg_err`` low.
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +454,9 @@ Word addresses. Unlisted addresses read zero and ignore writes.
      - ``CONTROL``
      - WO
      - 0
-     - [0] ``CLEAR``, [1] ``FLUSH``. Writing 1 issues the command, and
-       with both bits set ``FLUSH`` acts first. Reads return 0
+     - [0] ``CLEAR``, [1] ``FLUSH``. Writing 1 issues the command at the
+       edge after the core takes the write, and with both bits set
+       ``FLUSH`` acts first. Reads return 0
    * - 0x03
      - ``SCALE``
      - RW
@@ -436,8 +466,14 @@ Word addresses. Unlisted addresses read zero and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - [0] step running, [1] clear pending, [2] query held, [3] decode
-       append waiting, [4] result draining, [5] empty slot marked
+     - Each bit is set at the first edge given and cleared at the second
+       (edge names as in Step timing). [0] step running, ``S`` to ``E``.
+       [1] clear pending, the issue of ``CLEAR`` to the clear. [2] query
+       held, ``Q + 6`` to ``S`` or the issue of ``FLUSH``. [3] decode
+       append waiting, ``A + 1`` to ``S`` or the issue of ``FLUSH``.
+       [4] result draining, ``E`` to the last result beat. [5] empty slot
+       marked, the drop to the edge after the last beat of the next window
+       token
    * - 0x05
      - ``FILL``
      - RO
