@@ -73,15 +73,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=flat",
+      "+test=flat +first=rounding",
       "+test=qscale",
       "+test=latemax",
-      "+test=frames",
-      "+test=clear",
+      "+test=clear +first=frames",
       "+test=core_reset +first=registers",
       "+test=reg_reset",
       "+test=backpressure",
-      "+test=rounding"
+      "+test=reset_read",
+      "+test=clear_race"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1043,10 +1043,62 @@ def case_rounding():
     return writer.finish()
 
 
+# Case: clear against an append frame
+
+CLEAR_RACE_STARTS = ((3, "three sink tokens"), (model.SINK_TOKENS + 20, "16 sink tokens with 20 window tokens"))
+
+
+def case_clear_race():
+    writer = CaseWriter("clear_race", 1111, "Clear and a racing append frame",
+                        "A prefill frame that meets a ``CLEAR`` goes whole to one side of it. "
+                        "Stored after the clear, it is sink 0 and the next decode step sees it "
+                        "with its own token. Stored before, the clear removes it and the step "
+                        "sees its own token alone. The case plays both orders in turn from two "
+                        "starting states, and the testbench's ``clear_race`` run takes its "
+                        "frames and both expected results from here.")
+    rng = writer.rng
+    for count, text in CLEAR_RACE_STARTS:
+        stored = [random_token(rng) for _ in range(count)]
+        frame = random_token(rng)
+        decode = random_token(rng)
+        heads = random_heads(rng)
+        filled = min(count, model.SINK_TOKENS) << 16 | max(count - model.SINK_TOKENS, 0)
+
+        # Frame after the clear
+        writer.write(model.REG_CONTROL, model.CONTROL_CLEAR)
+        writer.prefill(stored)
+        writer.read(model.REG_FILL, filled)
+        writer.write(model.REG_CONTROL, model.CONTROL_CLEAR)
+        writer.prefill([frame])
+        after = writer.step(decode, heads)
+        assert len(after.tokens) == 2
+        writer.read(model.REG_FILL, 0x00020000)
+
+        # Frame before the clear
+        writer.write(model.REG_CONTROL, model.CONTROL_CLEAR)
+        writer.prefill(stored + [frame])
+        writer.read(model.REG_FILL, filled + (1 << 16 if count < model.SINK_TOKENS else 1))
+        writer.write(model.REG_CONTROL, model.CONTROL_CLEAR)
+        before = writer.step(decode, heads)
+        assert len(before.tokens) == 1
+        writer.read(model.REG_FILL, 0x00010000)
+
+        changed = sum(a != b for x, y in zip(after.heads, before.heads) for a, b in zip(x.outputs, y.outputs))
+        assert changed > 400
+        writer.note(f"``CLEAR`` and {text}, then ``CLEAR``, the prefill frame and a decode step "
+                    f"over the frame (sink 0) and the decode token (sink 1). ``FILL`` reads "
+                    f"0x00020000.")
+        writer.note(f"``CLEAR``, the same {text} and the prefill frame, then ``CLEAR`` and the "
+                    f"same decode step, which sees its own token alone. Its results differ from "
+                    f"those of the first order in {changed} of the 512 outputs. ``FILL`` reads "
+                    f"0x00010000.")
+    return writer.finish()
+
+
 # Case index
 
 CASE_BUILDERS = [case_workload, case_random, case_flat, case_qscale, case_latemax,
-                 case_frames, case_clear, case_post_reset, case_registers, case_rounding]
+                 case_frames, case_clear, case_post_reset, case_registers, case_rounding, case_clear_race]
 
 
 FORMAT_TEXT = """\

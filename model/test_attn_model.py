@@ -528,6 +528,6 @@ def replay_case(name):
 
 
 @pytest.mark.parametrize("name", ["workload", "random", "flat", "qscale", "latemax", "frames",
-                                  "clear", "post_reset", "registers", "rounding"])
+                                  "clear", "post_reset", "registers", "rounding", "clear_race"])
 def test_committed_case_matches_model(name):
     replay_case(name)

@@ -20,6 +20,7 @@ module attn_engine_tb;
   localparam logic [5:0]  ADDR_CONTROL = 6'h02;
   localparam logic [5:0]  ADDR_SCALE   = 6'h03;
   localparam logic [5:0]  ADDR_STATUS  = 6'h04;
+  localparam logic [5:0]  ADDR_FILL    = 6'h05;
   localparam logic [31:0] ID_VALUE     = 32'h4154544E;
   localparam logic [31:0] SCALE_RESET  = 32'h3B0293EE;
 
@@ -204,6 +205,15 @@ module attn_engine_tb;
   // Register port ownership
   bit reg_busy = 0;
 
+  // Last rise of reg_ack
+  real    ack_rise_time = 0.0;
+  longint ack_rise_edges = 0;
+
+  // Result frame held for a choice between outcomes
+  bit           capture_results = 0;
+  logic [255:0] captured [FRAME_BEATS];
+  int           captured_beats = 0;
+
   // Bench random numbers
   function automatic int unsigned random_word();
     return $urandom();
@@ -277,11 +287,23 @@ module attn_engine_tb;
     reg_edges = reg_edges + 1;
   end
 
+  // Note when reg_ack rises
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    ack_rise_edges = core_edges;
+  end
+
+  // Count the core edges up to a time, from the first one at half a period
+  function automatic longint edges_until(real time_ns);
+    if (time_ns < period_ns / 2.0) begin
+      return 0;
+    end
+    return longint'($floor((time_ns - period_ns / 2.0) / period_ns)) + 1;
+  endfunction
+
   // Move a reset input between clock edges
 
-  task automatic set_core_reset(input logic level);
-    @(negedge clk);
-    #(period_ns * 0.2);
+  task automatic drive_core_reset(input logic level);
     rst_n = level;
     if (level) begin
       core_rise_edge = core_edges;
@@ -289,6 +311,12 @@ module attn_engine_tb;
       core_fall_edge = core_edges;
       core_reset_epoch++;
     end
+  endtask
+
+  task automatic set_core_reset(input logic level);
+    @(negedge clk);
+    #(period_ns * 0.2);
+    drive_core_reset(level);
   endtask
 
   task automatic set_reg_reset(input logic level);
@@ -495,6 +523,21 @@ module attn_engine_tb;
     end
   endtask
 
+  // Keep one result beat for a run that judges the whole frame
+  task automatic capture_result_beat();
+    if (captured_beats >= FRAME_BEATS) begin
+      report_error($sformatf("unexpected result beat after a whole frame: res_data %064h res_last %0b", res_data,
+                             res_last));
+      return;
+    end
+    if (res_last !== (captured_beats == FRAME_BEATS - 1)) begin
+      report_error($sformatf("result beat %0d: res_last %0b, expected it only on beat 31", captured_beats, res_last));
+    end
+    captured[captured_beats] = res_data;
+    captured_beats++;
+    progress++;
+  endtask
+
   // Result port monitor and back-pressure
   initial begin : result_monitor
     bit           held = 0;
@@ -549,9 +592,13 @@ module attn_engine_tb;
       held_last = res_last;
       held_epoch = core_reset_epoch;
 
-      // Check the beat that moves at the coming edge
+      // Check or keep the beat that moves at the coming edge
       if (res_valid === 1'b1 && res_ready === 1'b1) begin
-        check_result_beat();
+        if (capture_results) begin
+          capture_result_beat();
+        end else begin
+          check_result_beat();
+        end
       end
     end
   end
@@ -1483,6 +1530,306 @@ module attn_engine_tb;
     $display("%0.1f ns: register port back, STATUS %08h", $realtime, value);
   endtask
 
+  // Core reset swept across a register read
+  localparam logic [31:0] SWEEP_SCALE    = 32'h3C012345;
+  localparam real         REG_PERIOD_NS  = 10.0;
+  localparam real         RESET_HOLD_NS  = 35.0;
+  localparam real         FIRST_FALL_NS  = -10.0;
+  localparam real         LAST_FALL_NS   = 10.0;
+  localparam int          MAX_POINTS     = 120;
+
+  task automatic run_reset_read();
+    logic [31:0] value = '0;
+    bit          error_flag = 0;
+    bit          timed_out = 0;
+    real         request_time = 0.0;
+    real         fall_time = 0.0;
+    real         ack_time = 0.0;
+    real         offset = FIRST_FALL_NS;
+    logic [31:0] read_value = '0;
+    bit          read_error = 0;
+    int          points = 0;
+    int          failures = 0;
+    string       fault;
+
+    do begin
+      fault = "";
+
+      // Give SCALE a value that the reset must undo
+      reg_write(ADDR_SCALE, SWEEP_SCALE);
+
+      // Raise the read at a reg_clk fall and pull rst_n low at the offset
+      reg_acquire();
+      @(negedge reg_clk);
+      request_time = $realtime + REG_PERIOD_NS;
+      fall_time = request_time + offset;
+      fork
+        begin
+          @(negedge reg_clk);
+          reg_request(1'b0, ADDR_SCALE, 32'h0, value, error_flag, timed_out);
+          ack_time = ack_rise_time;
+          reg_finish();
+        end
+        begin
+          #(fall_time - $realtime);
+          drive_core_reset(1'b0);
+          #(RESET_HOLD_NS);
+          drive_core_reset(1'b1);
+        end
+      join
+      reg_release();
+
+      // Judge the read
+      read_value = value;
+      read_error = error_flag;
+      if (timed_out) begin
+        fault = "no reg_ack";
+      end else if (error_flag && value !== 32'h0) begin
+        fault = "reg_err with data other than 0";
+      end else if (!error_flag && value !== SWEEP_SCALE) begin
+        fault = "data that SCALE did not hold, without reg_err";
+      end else if (!error_flag && ack_time - fall_time >= 2.0 * REG_PERIOD_NS) begin
+        fault = "no reg_err, though rst_n fell two reg_clk cycles or more before reg_ack";
+      end
+
+      // Check that the engine works again
+      repeat (3) begin
+        @(negedge reg_clk);
+      end
+      reg_acquire();
+      reg_access(1'b0, ADDR_SCALE, 32'h0, value, error_flag);
+      reg_release();
+      if (fault == "" && (error_flag || value !== SCALE_RESET)) begin
+        fault = $sformatf("SCALE reads %08h with reg_err %0b after the reset", value, error_flag);
+      end
+      core_cycle();
+      if (fault == "" && (q_ready !== 1'b1 || kv_ready !== 1'b1)) begin
+        fault = "q_ready or kv_ready low after the reset";
+      end
+
+      // Report the point
+      points++;
+      $display("%0.1f ns: reset_read point %0d: rst_n fell at t0 %s%0.2f ns, reg_ack at t0 + %0.2f ns, reg_err %0b, data %08h, %s",
+               $realtime, points, offset < 0.0 ? "- " : "+ ", offset < 0.0 ? -offset : offset,
+               ack_time - request_time, read_error, read_value, fault == "" ? "pass" : {"FAIL: ", fault});
+      if (fault != "") begin
+        failures++;
+        error_count++;
+      end
+      offset += period_ns;
+    end while (fall_time < ack_time + LAST_FALL_NS && points < MAX_POINTS);
+
+    if (points == MAX_POINTS) begin
+      report_error("the reset sweep never passed reg_ack");
+    end
+    reads_checked += 2 * points;
+    $display("%0.1f ns: reset_read: %0d of %0d points failed", $realtime, failures, points);
+  endtask
+
+  // CLEAR swept across the start of a prefill frame
+  localparam int FIRST_START_EDGE = -3;
+  localparam int LAST_START_EDGE  = 3;
+  localparam int RACE_SYNCS       = 8;
+
+  task automatic push_case_beats(input int indices [$]);
+    foreach (indices[i]) begin
+      append_queue.push_back('{op: ops[indices[i]], index: BENCH_BEAT});
+    end
+  endtask
+
+  // Name an edge by its distance from the first edge after reg_req rose
+  function automatic string relative_edge(input longint edges);
+    return edges < 0 ? $sformatf("R - %0d", -edges) : $sformatf("R + %0d", edges);
+  endfunction
+
+  function automatic bit captured_frame_is(input int frame);
+    for (int beat = 0; beat < FRAME_BEATS; beat++) begin
+      if (captured[beat] !== ops[result_ops[FRAME_BEATS * frame + beat]][255:0]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle();
+    logic [31:0] status = '0;
+    do begin
+      read_status(status);
+    end while (status[0] || status[4]);
+  endtask
+
+  task automatic clear_command();
+    reg_write(ADDR_CONTROL, 32'h1);
+    clear_written = 1'b1;
+  endtask
+
+  task automatic sweep_clear(input int state);
+    int          first_sync = RACE_SYNCS * state;
+    int          stored [$];
+    int          frame [$];
+    int          decode [$];
+    int          query [$];
+    logic [31:0] stored_fill = '0;
+    logic [31:0] kept_fill = '0;
+    logic [31:0] cleared_fill = '0;
+    logic [31:0] value = '0;
+    logic [31:0] ignored = '0;
+    bit          error_flag = 0;
+    bit          timed_out = 0;
+    bit          write_failed = 0;
+    bit          kept = 0;
+    bit          cleared = 0;
+    int          accepted = 0;
+    int          offset = FIRST_START_EDGE;
+    int          points = 0;
+    int          failures = 0;
+    longint      request_edge = 0;
+    longint      start_edge = 0;
+    longint      ack_edge = 0;
+    string       name;
+    string       outcome;
+    string       fault;
+
+    // Take this state's frames and expected values from the case
+    for (int i = 0; i < append_total; i++) begin
+      if (append_gate[i] == first_sync + 1) begin
+        stored.push_back(append_ops[i]);
+      end else if (append_gate[i] == first_sync + 3) begin
+        if (frame.size() < APPEND_BEATS) begin
+          frame.push_back(append_ops[i]);
+        end else begin
+          decode.push_back(append_ops[i]);
+        end
+      end
+    end
+    for (int i = 0; i < query_total; i++) begin
+      if (query_gate[i] == first_sync + 3) begin
+        query.push_back(query_ops[i]);
+      end
+    end
+    for (int step = first_sync; step < first_sync + RACE_SYNCS; step += 2) begin
+      if (ops[sync_ops[step]][271:264] != KIND_REG_WRITE || ops[sync_ops[step]][37:0] != {ADDR_CONTROL, 32'h1}
+          || ops[sync_ops[step + 1]][271:264] != KIND_REG_READ || ops[sync_ops[step + 1]][37:32] != ADDR_FILL) begin
+        report_error($sformatf("case clear_race: register steps %0d and %0d are not CLEAR and a FILL read", step,
+                               step + 1));
+        finish_run();
+      end
+    end
+    if (stored.size() == 0 || stored.size() % APPEND_BEATS != 0 || decode.size() != APPEND_BEATS
+        || query.size() != FRAME_BEATS || !ops[frame[0]][260] || ops[decode[0]][260]) begin
+      report_error($sformatf("case clear_race: state %0d does not hold whole starting tokens, a prefill frame, a decode append and a query",
+                             state));
+      finish_run();
+    end
+    stored_fill = ops[sync_ops[first_sync + 1]][31:0];
+    kept_fill = ops[sync_ops[first_sync + 3]][31:0];
+    cleared_fill = ops[sync_ops[first_sync + 7]][31:0];
+    name = $sformatf("%0d sinks, %0d window tokens", stored_fill[20:16], stored_fill[9:0]);
+    $display("%0.1f ns: clear_race from %s", $realtime, name);
+
+    do begin
+      // Clear an idle engine and store the starting tokens
+      wait_idle();
+      clear_command();
+      push_case_beats(stored);
+      wait (append_queue.size() == 0);
+      repeat (APPEND_BEATS + 20) begin
+        core_cycle();
+      end
+      reg_read(ADDR_FILL, value);
+      if (value !== stored_fill) begin
+        report_error($sformatf("clear_race from %s: FILL reads %08h before the clear, expected %08h", name, value,
+                               stored_fill));
+      end
+
+      // Write CLEAR from a reg_clk fall and offer the frame at the chosen edge
+      reg_acquire();
+      @(negedge reg_clk);
+      request_edge = edges_until($realtime + REG_PERIOD_NS) + 1;
+      fork
+        begin
+          @(negedge reg_clk);
+          if (core_edges + 1 != request_edge) begin
+            report_error($sformatf("reg_req rose ahead of clk edge %0d, expected %0d", core_edges + 1, request_edge));
+          end
+          reg_request(1'b1, ADDR_CONTROL, 32'h1, ignored, error_flag, timed_out);
+          ack_edge = ack_rise_edges + 1;
+          reg_finish();
+          clear_written = 1'b1;
+          write_failed = timed_out || error_flag;
+        end
+        begin
+          wait (core_edges >= request_edge + offset - 1);
+          #(period_ns * 0.1);
+          accepted = append_accepted;
+          push_case_beats(frame);
+          wait (append_accepted > accepted);
+          start_edge = core_edges + 1;
+          wait (append_accepted == accepted + APPEND_BEATS);
+        end
+      join
+      reg_release();
+
+      // Run a decode step over whatever the window holds
+      captured_beats = 0;
+      capture_results = 1'b1;
+      push_case_beats(decode);
+      foreach (query[i]) begin
+        query_queue.push_back('{op: ops[query[i]], index: BENCH_BEAT});
+      end
+      wait (captured_beats == FRAME_BEATS);
+      steps_checked++;
+      reg_read(ADDR_FILL, value);
+
+      // Judge the outcome
+      fault = "";
+      kept = captured_frame_is(2 * state);
+      cleared = captured_frame_is(2 * state + 1);
+      outcome = kept ? "kept after the clear" : cleared ? "stored before the clear" : "neither outcome";
+      if (write_failed) begin
+        fault = "the CLEAR write timed out or ended with reg_err";
+      end else if (!kept && !cleared) begin
+        fault = "the step's results match neither outcome";
+      end else if (kept && start_edge < request_edge) begin
+        fault = "a frame that started before reg_req rose was kept";
+      end else if (cleared && start_edge > ack_edge) begin
+        fault = "a frame that started after reg_ack rose was cleared";
+      end else if (value !== (kept ? kept_fill : cleared_fill)) begin
+        fault = $sformatf("FILL reads %08h after the step, expected %08h", value, kept ? kept_fill : cleared_fill);
+      end
+
+      // Report the point
+      points++;
+      $display("%0.1f ns: clear_race from %s, point %0d: frame offered at edge %s, taken at %s, reg_ack at %s: %s, FILL %08h, %s",
+               $realtime, name, points, relative_edge(offset), relative_edge(start_edge - request_edge),
+               relative_edge(ack_edge - request_edge), outcome, value, fault == "" ? "pass" : {"FAIL: ", fault});
+      if (fault != "") begin
+        failures++;
+        error_count++;
+      end
+      offset++;
+    end while (start_edge < ack_edge + LAST_START_EDGE && points < MAX_POINTS);
+
+    if (points == MAX_POINTS) begin
+      report_error("the clear sweep never passed reg_ack");
+    end
+    wait_idle();
+    capture_results = 1'b0;
+    $display("%0.1f ns: clear_race from %s: %0d of %0d points failed", $realtime, name, failures, points);
+  endtask
+
+  task automatic run_clear_race();
+    load_case("clear_race");
+    if (sync_total == 0 || sync_total % RACE_SYNCS != 0 || frame_total != 2 * sync_total / RACE_SYNCS) begin
+      report_error("case clear_race does not hold whole starting states");
+      finish_run();
+    end
+    for (int state = 0; state < sync_total / RACE_SYNCS; state++) begin
+      sweep_clear(state);
+    end
+    cases_checked++;
+  endtask
+
   // Set the traffic shape of a run
   task automatic set_traffic(input int gaps, input int longest_gap, input int long_gaps, input int stalls,
                              input int longest_stall);
@@ -1562,6 +1909,14 @@ module attn_engine_tb;
           play_case();
           disturb_register_domain();
         join
+      end
+      "reset_read": begin
+        set_traffic(10, 3, 0, 10, 2);
+        run_reset_read();
+      end
+      "clear_race": begin
+        set_traffic(0, 1, 0, 10, 2);
+        run_clear_race();
       end
       "backpressure": begin
         set_traffic(0, 1, 0, 5, 3);
