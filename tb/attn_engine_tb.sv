@@ -1627,9 +1627,15 @@ module attn_engine_tb;
   endtask
 
   // CLEAR swept across the start of a prefill frame
+  // Every point runs a full step, so the sweep takes each edge only near the
+  // edge where kv_ready falls for the pending clear, which a first write
+  // without a frame finds, and every twelfth edge elsewhere.
   localparam int FIRST_START_EDGE = -3;
   localparam int LAST_START_EDGE  = 3;
   localparam int RACE_SYNCS       = 8;
+  localparam int DENSE_BEFORE     = 4;
+  localparam int DENSE_AFTER      = 1;
+  localparam int SPARSE_STEP      = 12;
 
   task automatic push_case_beats(input int indices [$]);
     foreach (indices[i]) begin
@@ -1686,6 +1692,7 @@ module attn_engine_tb;
     longint      request_edge = 0;
     longint      start_edge = 0;
     longint      ack_edge = 0;
+    longint      ready_fall = 0;
     string       name;
     string       outcome;
     string       fault;
@@ -1726,6 +1733,34 @@ module attn_engine_tb;
     cleared_fill = ops[sync_ops[first_sync + 7]][31:0];
     name = $sformatf("%0d sinks, %0d window tokens", stored_fill[20:16], stored_fill[9:0]);
     $display("%0.1f ns: clear_race from %s", $realtime, name);
+
+    // Find the edge where kv_ready falls after a CLEAR write with no frame
+    wait_idle();
+    reg_acquire();
+    @(negedge reg_clk);
+    request_edge = edges_until($realtime + REG_PERIOD_NS) + 1;
+    fork
+      begin
+        @(negedge reg_clk);
+        reg_request(1'b1, ADDR_CONTROL, 32'h1, ignored, error_flag, timed_out);
+        reg_finish();
+        clear_written = 1'b1;
+      end
+      begin
+        wait (core_edges >= request_edge - 1);
+        do begin
+          @(posedge clk);
+        end while (kv_ready === 1'b1);
+        ready_fall = core_edges - request_edge;
+      end
+    join
+    reg_release();
+    if (timed_out || error_flag) begin
+      report_error($sformatf("clear_race from %s: the probing CLEAR write failed", name));
+    end
+    $display("%0.1f ns: clear_race from %s: kv_ready falls at edge %s after a CLEAR write, dense points from %s to %s",
+             $realtime, name, relative_edge(ready_fall), relative_edge(ready_fall - DENSE_BEFORE),
+             relative_edge(ready_fall + DENSE_AFTER));
 
     do begin
       // Clear an idle engine and store the starting tokens
@@ -1807,7 +1842,14 @@ module attn_engine_tb;
         failures++;
         error_count++;
       end
-      offset++;
+      if (offset + 1 >= ready_fall - DENSE_BEFORE && offset < ready_fall + DENSE_AFTER) begin
+        offset++;
+      end else begin
+        offset = offset + SPARSE_STEP;
+        if (offset > ready_fall - DENSE_BEFORE && offset - SPARSE_STEP < ready_fall - DENSE_BEFORE) begin
+          offset = ready_fall - DENSE_BEFORE;
+        end
+      end
     end while (start_edge < ack_edge + LAST_START_EDGE && points < MAX_POINTS);
 
     if (points == MAX_POINTS) begin
