@@ -45,7 +45,7 @@ the test or run that covers it. Bench runs are named by their plusargs
        falls less than two ``reg_clk`` cycles before ``reg_ack`` rises can
        let the access end normally, with its read data still valid. After
        the reset the core takes a request only once it has seen it low.
-     - Bench ``test=core_reset``
+     - Bench ``test=core_reset``, ``test=reset_read``
    * - R4
      - A data port accepts a beat at the edge where reset takes effect, and
        a source that was not reset resumes mid-frame, shifting every later
@@ -54,7 +54,7 @@ the test or run that covers it. Bench runs are named by their plusargs
      - Ready outputs are gated by the synchronized reset. Frames end at
        their last flag, and a frame of the wrong length is dropped and
        counted.
-     - Bench ``test=core_reset``, ``test=frames``
+     - Bench ``test=core_reset``, ``test=clear,first=frames``
    * - R5
      - A 195 by 144 um tile cannot hold 25,000 cells at 53% with its
        macros.
@@ -173,8 +173,9 @@ the test or run that covers it. Bench runs are named by their plusargs
        a new sequence's prefill lands in the old window.
      - medium
      - ``CLEAR`` is a one-shot command applied before the next append of
-       either kind, once no step is running or waiting.
-     - Bench ``test=clear``
+       either kind, once no step is running or waiting, and never on an
+       edge that takes an append beat, so a frame goes whole to one side.
+     - Bench ``test=clear``, ``test=clear_race``
    * - S5
      - The result order is undefined, and head-major order cannot be
        drained in the 32-beat budget without reorder storage.
