@@ -372,6 +372,26 @@ them.
      - 0
      - 0
      - 199,272 die
+   * - ``19_port_and_clear_repairs``
+     - ``4848a01``
+     - ``bank_tile``
+     - sign-off (``SIGNOFF PASS``)
+     - +11.3
+     - 0
+     - +2.9 FF
+     - 0
+     - 0
+     - 40,626 die
+   * - ``19_port_and_clear_repairs``
+     - ``4848a01``
+     - ``attn_engine``
+     - sign-off (fail: ``clocks``, port skew)
+     - +44.6
+     - 0
+     - +9.6 FF
+     - 0
+     - 0
+     - 199,272 die
 
 Records
 -------
@@ -424,6 +444,11 @@ Records
 * ``18_clock_eco_signoff.rst``: the clock ECO on the routed top that
   closes its port-register skew, the top's sign-off on it, and the own
   checks on the release build.
+* ``19_port_and_clear_repairs.rst``: the register port's response hold
+  and the ``CLEAR`` boundary that repair two faults of the top, the bench
+  runs that show them, the clk-only insertion view, the top rebuilt from
+  synthesis and its sign-off, which misses port-register skew at the
+  ``u_reg_core`` cluster.
 
 ``signoff.csv`` holds the figures of each level's last complete sign-off
 run on a layout that ``make`` builds; ``signoff run --record`` writes it
