@@ -9,8 +9,10 @@ port on the west edge, and its supplies at the bumps described below.
 Ports and protocols are in :doc:`interface`, and the design as built, with
 its sizes and margins, is in :doc:`plan`.
 
-Figures on this page come from the signed-off databases of release 1.0
-(``runs/18_clock_eco_signoff.rst``) and from ``make handoff`` on them.
+Figures on this page come from the databases of run 19
+(``runs/19_port_and_clear_repairs.rst``) and from ``make handoff`` on
+them. The tile is signed off, and the engine misses port-register skew
+alone (see Status).
 
 Hand-off views
 --------------
@@ -40,7 +42,8 @@ are named with their mode and corner. The corners are the kit's SS
    * - ``lib/bank_tile.func.SS.lib``, ``.TT.lib``, ``.FF.lib``
      - the tile's timing models, which the engine's flow read
    * - ``lib/LEVEL.func.CORNER.insertion``
-     - the mean clock insertion of the level's port registers, in ps
+     - the mean clock insertion of the level's port registers on ``clk``,
+       in ps
    * - ``netlist/attn_engine.v``, ``netlist/bank_tile.v``
      - the final netlist of each level, without fill and tap cells
    * - ``netlist/attn_engine.pg.v``, ``netlist/bank_tile.pg.v``
@@ -82,8 +85,8 @@ and ``sdc/attn_engine.shift.sdc``.
 The flat netlist is written by Yosys from the two final netlists
 (``flow/flat_netlist.tcl``). The run fails if a tile stays unexpanded, if
 the flat instance count differs from four times the tile's plus the
-engine's own, or if the block does not hold 38 memories. On the release
-build it counted:
+engine's own, or if the block does not hold 38 memories. On the build of
+run 19 it counted:
 
 .. list-table::
    :header-rows: 1
@@ -93,13 +96,13 @@ build it counted:
    * - ``bank_tile.v``
      - 72,367 (72,358 cells and 9 memories)
    * - ``attn_engine.v``
-     - 38,427 (38,421 cells, 2 memories and 4 tiles)
+     - 39,592 (39,586 cells, 2 memories and 4 tiles)
    * - ``attn_engine_flat.v``
-     - 327,891 (4 x 72,367 + 38,423), of which 38 memories
+     - 329,056 (4 x 72,367 + 39,588), of which 38 memories
 
 Read into OpenSTA with the kit's SS Liberty files and the memories'
-views, the flat netlist of the release build linked with all 327,891 instances. That
-reading is not part of ``make handoff``. ``make handoff-fault`` shows that
+views, the flat netlist of release 1.0 linked with all 327,891 instances. That
+reading is not part of ``make handoff`` and was not repeated on run 19. ``make handoff-fault`` shows that
 both checks of the hand-off fail on a bad input: the tile read as a black
 box, and a tile pin file with two pins swapped.
 
@@ -381,34 +384,36 @@ plain channels, at (233.16, 235.16) for ``u_tile0``, (277.40, 235.16) for
 same pin, delayed at its root so that its boundary registers meet the
 tiles' registers.
 
-.. list-table:: Clock insertion, release build (ps)
+.. list-table:: Clock insertion, run 19 (ps)
    :header-rows: 1
 
    * - Figure
      - SS
      - TT
      - FF
-   * - ``clk`` pin to the engine's port registers, mean
-       (``attn_engine.func.CORNER.insertion``)
-     - 536.2
-     - 415.8
-     - 346.8
+   * - ``clk`` pin to the engine's port registers on ``clk``, mean
+       (``attn_engine.func.CORNER.insertion``, 840 registers)
+     - 566.6
+     - 442.1
+     - 371.6
    * - tile ``clk`` pin to the tile's port registers, mean
-       (``bank_tile.func.CORNER.insertion``)
+       (``bank_tile.func.CORNER.insertion``, 820 registers)
      - 337.3
      - 257.0
      - 211.2
    * - ``clk`` pin to the tile ``clk`` pins, routed
-     - 249.6 to 254.1
+     - 239.7 to 244.6
      - not timed
-     - 159.1 to 162.8
+     - 151.8 to 155.4
 
 The timing models carry the insertion in their arcs, so you balance your
 tree against the engine's ``clk`` pin alone. The insertion files count
-the registers that meet the engine's ports through any logic, and
-sign-off's port-register mean, which counts only those behind buffers,
-is 573.8 ps at SS, 434.1 ps at TT and 355.3 ps at FF. The tile pin arrivals were timed by ``make
-flat-timing`` on the sign-off layout and parasitics of the release build.
+the registers on ``clk`` that meet the level's ports through any logic.
+The engine's 75 registers on ``reg_clk`` behind the register port are
+left out, since they are measured from their own clock. Sign-off's mean
+over its 846 port registers on ``clk``, with its derates, is 560.2 ps at
+SS, 424.5 ps at TT and 348.6 ps at FF. The tile pin arrivals were timed by ``make
+flat-timing`` on the sign-off layout and parasitics of run 19.
 
 Power
 -----
@@ -424,16 +429,20 @@ pad. If your bump array differs, rerun the analysis with your points,
 because the static drop depends on them.
 
 The static drop limit of 2% per rail is shared as 1.5% in the engine and
-0.5% in each tile, since their drops add. On the release build the tile
-reads 0.289%, and the engine 1.088% and 1.183% (VDD and VSS) in the sign-off
-tool and 0.969% and 0.779% in the project's own model of the top
-(``make ir-top``). The sign-off power of the workload is 74.39 mW a tile
-and 318.58 mW for the engine at TT.
+0.5% in each tile, since their drops add. On the build of run 19 the tile
+reads 0.289%, and the engine 1.072% and 1.182% (VDD and VSS) in the sign-off
+tool and 0.957% and 0.778% in the project's own model of the top
+(``make ir-top``). The sign-off power of the workload is 74.36 mW a tile
+and 318.14 mW for the engine at TT.
 
 Status
 ------
 
-The views come from the databases of release 1.0, which both sign-off
-runs pass. What stays open, a failing project check of two surviving
-mutants that no port of the engine is shown to see, is listed in the
-README and in ``signoff/pending``.
+The views come from the databases of run 19. The tile's sign-off passes.
+The engine's fails on port-register skew alone (66.7, 69.9 and 73.3 ps at
+SS, TT and FF against 62.5 ps, the ``u_reg_core`` cluster beside the west
+register port), so the engine is not signed off and its port timing
+against the mean carries that spread. The views of release 1.0
+(``v1.0``), which both sign-off runs passed, come from a design with the
+two faults that run 19 repairs. What stays open is listed in the README
+and in ``signoff/pending``.

@@ -398,7 +398,7 @@ cut to meet that estimate, and area recovery at this function is work for
 a later release.
 
 The tables give each unit's first estimate, its trial synthesis at 8 lanes
-and its routed count in the release build (``runs/18_clock_eco_signoff.rst``),
+and its routed count in the release 1.0 build (``runs/18_clock_eco_signoff.rst``),
 counted by instance path in the final database by
 ``scripts/cell_units.py``. Clock cells and the hold and repair buffers
 that the flow adds at the top of a level have rows of their own, and
@@ -514,7 +514,7 @@ apart.
      - 2
 
 The block is 4 x 61,849 + 18,818 = 266,214 cells after trial synthesis
-(265,034 in the synthesis of the release build) and 4 x 72,358 + 38,421 =
+(265,034 in the synthesis of the release 1.0 build) and 4 x 72,358 + 38,421 =
 327,853 routed, 2.85 times the specification's estimate. The large differences have
 these causes:
 
@@ -530,12 +530,12 @@ these causes:
   codes. The estimate had no storage for them.
 * Flops. Every flop is a ``DFFHQNx1``, because the kit's ``DFFHQx4`` has no
   scan twin, and where the logic cannot take the inverted output an
-  inverter follows it. In the synthesis of the release build the tile has 11,835
+  inverter follows it. In the synthesis of the release 1.0 build the tile has 11,835
   flops (19% of its cells), and 3,689 of them have an inverter on the
   output. None of the accumulators' flops has one.
 * Routing adds the clock tree, hold buffers (the memory inputs need about
   50 ps of hold) and repair buffers: 7,684 cells a tile and 16,287 in the
-  top in the release build. The top's ECO repairs hold to a 20 ps margin
+  top in the release 1.0 build. The top's ECO repairs hold to a 20 ps margin
   on its own extraction, for the boundary paths (see Boundary budget),
   and 9,573 of its cells are hold buffers.
 
@@ -705,11 +705,15 @@ clock buffers above such a cluster to their SLVT twins. A buffer is
 swapped when every register under it arrives after the mean of the port
 registers and one of its port registers more than 40 ps after it, at SS.
 An SLVT twin has the same layout and pins as the LVT cell, so the swap
-moves no cell and no wire. On the release build it swapped 9 buffers and
-took the latest port register from 76.4 to 49.8 ps after the mean in the
-stage's own measure (late-derated arrivals at SS).
+moves no cell and no wire. On the build of run 19 it swapped 54 buffers
+and took the latest port register from 93.0 to 74.0 ps after the mean in
+the stage's own measure (late-derated arrivals at SS). The stage counts
+its port registers through buffers and inverters only (785 against
+sign-off's 846), and sign-off still reads 66.7 ps at SS and 73.3 ps at FF
+for the ``u_reg_core`` cluster, whose branch is SLVT throughout. It needs
+an earlier tap in the tree.
 
-.. list-table:: Clock arrival on the routed top, release build (ps)
+.. list-table:: Clock arrival on the routed top, run 19 (ps)
    :header-rows: 1
 
    * - Figure
@@ -717,21 +721,21 @@ stage's own measure (late-derated arrivals at SS).
      - TT
      - FF
    * - ``clk`` pin to the tile ``clk`` pins, spread
-     - 249.6 to 254.1, 4.5
+     - 239.7 to 244.6, 4.8
      - not timed
-     - 159.1 to 162.8, 3.6
+     - 151.8 to 155.4, 3.6
    * - ``clk`` pin to the top's port registers, mean (sign-off)
-     - 573.8
-     - 434.1
-     - 355.3
+     - 560.2
+     - 424.5
+     - 348.6
    * - Port-register skew, latest or earliest from the mean (sign-off,
        limit 62.5)
-     - 43.4 (64.2 before the ECO)
-     - 49.4 (60.7)
-     - 54.7 (61.4)
+     - 66.7, missed (43.4 in release 1.0)
+     - 69.9, missed (49.4)
+     - 73.3, missed (54.7)
 
 The tile pin arrivals come from ``make flat-timing`` on the sign-off
-layout and parasitics of the release build (``runs/18_clock_eco_signoff.rst``),
+layout and parasitics of run 19 (``runs/19_port_and_clear_repairs.rst``),
 and the port-register figures from the top's sign-off run of that build.
 
 Boundary budget
@@ -752,21 +756,21 @@ The budget across the boundary has two parts:
 
    * - Budget
      - Limit
-     - Release build
+     - Run 19
    * - Spread of clock arrival at the four tile ``clk`` pins, routed top
        with its extracted parasitics, SS and FF
      - 10 ps
-     - 4.5 ps at SS, 3.6 ps at FF
+     - 4.8 ps at SS, 3.6 ps at FF
    * - Hold slack at FF on every boundary path, in flat timing of both
        levels with their parasitics
      - at least 5 ps
-     - +10.0 ps, ``u_tile3`` outputs to the crossbar
+     - +7.0 ps, ``u_tile1`` result outputs to ``u_result_gather``
 
 These replace the first budget of at most 20 ps between any top and tile
 boundary register (design review R11, amended as R11a). No tree can meet
 that one, because each level's own port registers already spread over 60
 to 80 ps within sign-off's 62.5 ps port window. Both parts pass on the
-release build. The top's ECO repairs hold to 20 ps on its own
+build of run 19. The top's ECO repairs hold to 20 ps on its own
 extraction, which equals sign-off's within about 1 ps (the correlation of
 ``runs/16_matched_clock_grid_and_hold.rst``), so the boundary keeps its
 margin after the reroute.
@@ -774,7 +778,7 @@ margin after the reroute.
 Power
 -----
 
-Sign-off's power check of the release build ran the bench's sustained
+Sign-off's power check of the release 1.0 build (run 18) ran the bench's sustained
 workload (``test=workload``, 114.6 us) in the ``func`` mode at TT and found
 74.39 mW a tile and 318.58 mW for the engine, which counts each tile at
 its own figure. The tables split those figures by unit. They are sums of
@@ -787,7 +791,7 @@ repair buffers of the whole level have rows of their own. The memory
 views are typical only, and the activity comes from a run without cell
 delays, so glitch power is left out and every figure is an estimate.
 
-.. list-table:: Power of one bank tile, release build (mW)
+.. list-table:: Power of one bank tile, release 1.0 build (mW)
    :header-rows: 1
 
    * - Unit
@@ -819,7 +823,7 @@ delays, so glitch power is left out and every figure is an estimate.
    * - tile total
      - 74.39
 
-.. list-table:: Power of the engine, release build (mW)
+.. list-table:: Power of the engine, release 1.0 build (mW)
    :header-rows: 1
 
    * - Unit

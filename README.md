@@ -9,72 +9,71 @@ FP32, and returns the weighted sum of V for each head in BF16. Four bank
 tiles (`bank_tile`, hardened once and placed four times) sit around a
 crossbar in the top level (`attn_engine`), with 38 SRAM macros in all.
 
-![Routed top level of the release run](runs/img/attn_engine_routed.png)
+![Routed top level of run 19](runs/img/attn_engine_routed.png)
 
-The picture is the routed top of release 1.0 (`runs/18_clock_eco_signoff.rst`):
+The picture is the routed top of run 19 (`runs/19_port_and_clear_repairs.rst`):
 the four bank tiles around the spine, the north band with the three
 256-bit interfaces, and the two sink memories in the spine.
 
 ## Status
 
-The design is **signed off** at both levels. On the release build,
-`signoff run signoff/bank_tile.toml` ends `SIGNOFF PASS bank_tile: 28
-passed` (`runs/17_release_signoff.rst`) and `signoff run
-signoff/attn_engine.toml` ends `SIGNOFF PASS attn_engine: 29
-passed`
-(`runs/18_clock_eco_signoff.rst`). With the release bars (`signoff run
---release`), both levels pass again: `SIGNOFF PASS bank_tile: 29 passed`
-and `SIGNOFF PASS attn_engine: 30 passed`, each comparing its recorded
-figures. All of the project's own checks pass
-on the same build: flat timing of both levels, the boundary budget, the
-IR stand-in, the design targets, scan shift, the four-state reset and the
-bank latency test. One project check stays failing and listed: `make
-mutant-proofs` (below).
+The tile is **signed off**, and the top is **not signed off** at this
+commit. On the build of run 19, `signoff run signoff/bank_tile.toml` ends
+`SIGNOFF PASS bank_tile: 28 passed`, and `signoff run
+signoff/attn_engine.toml` ends `SIGNOFF FAIL attn_engine (not signed off):
+28 passed; failed: clocks`. The top's one miss is port-register skew:
+66.7, 69.9 and 73.3 ps at SS, TT and FF against 62.5 ps, listed in
+`signoff/pending` with its cause. Every other check of the top passes,
+among them setup (+44.6 ps at SS), hold (+9.6 ps at FF), DRC, LVS and
+static IR.
 
-The top's last miss, port-register skew at SS (64.2 ps against 62.5 ps in
-run 17), was closed by a scripted clock ECO on the routed top
-(`flow/clock_speedup.tcl`, stage `5_4_clock_eco`). The `u_reg_core`
-cluster beside the west register port hangs 215 um from the register
-tree's spine, and leaf balancing can only delay. The ECO swaps the nine
-clock buffers above it, whose registers all come after the mean, to their
-SLVT twins, which share the LVT cells' layout, so no cell or wire moves.
-The skew is now 43.4, 49.4 and 54.7 ps at SS, TT and FF.
+Run 19 repairs two faults of the top's control logic that release 1.0
+has. A register read that a core reset overlapped could end with
+`reg_err` low and zero data, because the register port took the core's
+read data as soon as it saw the acknowledge, after the reset had already
+cleared it. The port now holds each response two `reg_clk` cycles and
+ends the access with `reg_err` if its copy of the core reset shows in
+that time. A `CLEAR` applied on the edge that took an append frame's
+first beat split the frame between the old and the new window. A clear is
+now applied only while `kv_ready` is low. The bench's `reset_read` and
+`clear_race` runs fail on the RTL of release 1.0 and pass now, at 8 and
+16 lanes. The engine's clock insertion view now counts only the port
+registers on `clk` (`doc/integration.rst`).
 
-The top's clock and grid were rebuilt in run 16. The four tile clock pins
-hang on one matched structure from the crossing of the spine and the
-channels and are reached within 4.5 ps of each other at SS and 3.6 ps at
-FF. M7 pairs over the tiles at the tiles' own strap pitch and M8 pairs
-every 10 um keep the top's static IR under its 1.5%. The ECO repairs the
-top's hold to a margin set from a measured correlation of both
-extractions, and the top rebuilds byte for byte at 8 threads.
+The top was rebuilt from synthesis for these repairs, and its clock tree
+came out with the `u_reg_core` cluster beside the west register port
+later than in release 1.0. That branch hangs 215 um from the register
+tree's spine, and the scripted clock ECO (`flow/clock_speedup.tcl`,
+stage `5_4_clock_eco`) has already swapped every buffer on it to SLVT. A
+what-if of the stage with sign-off's own set of port registers still read
+73.0 ps at FF, so the branch needs an earlier tap in the tree, which was
+not run.
 
 The outline has been fixed since RTL freeze: a tile of 233.28 x 174.15 um
 and a die of 510.56 x 390.30 um (199,272 um2), both locked as goals.
 
-The block is 2.85 times the requirement's estimate of about 115,000 cells
-(327,853 routed), because that estimate left out the 41-bit accumulators
+The block is 2.86 times the requirement's estimate of about 115,000 cells
+(329,018 routed), because that estimate left out the 41-bit accumulators
 of the value lanes, the drain normalizers and the block exponents held in
 flops. The plan holds the trial synthesis figures (about 62,000 cells a
 tile, 19,000 in the top, 266,000 after synthesis), and `make targets`
 holds each level to them and to the locked ceilings.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. Its figures come from the top's sign-off
-at commit `341ed09` and the tile's at `ee69e5d`, and the commits up to the
-tag add only documents, run records, the text of the pending row and the
-scripts that count the plan's size and power tables. Its
-databases are the release build of `runs/17_release_signoff.rst`, made
-from an empty build folder by the `make signoff` sequence at `ee69e5d`,
-continued by make at `aef35a4` with the clock ECO stage (content stamps
-reran only that stage, the fill and the GDS). The tile is run 17's, byte
-for byte. A fresh clone at `341ed09`, given only the release tile's
-folder, rebuilt the top by `make attn_engine-gds` from synthesis to GDS
-with the same SHA-256 for every database (GDS `f236913b...`), so the
-signed-off top follows from the committed files. The hand-off views (`make
-handoff`, 35 files with their SHA-256 list, `doc/integration.rst`) come
-from that build. What stays open, a row of `signoff/pending`:
+Release 1.0 is tagged `v1.0` (`9d59fa9`). Both levels of it were signed
+off (`runs/17_release_signoff.rst`, `runs/18_clock_eco_signoff.rst`), and
+it has the two faults above. The commits after it carry the repairs and
+the build of run 19, whose top is not signed off, so no later release is
+tagged. The figures below come from run 19: the tile's sign-off and the
+top's sign-off at `4848a01`, on a build from an empty build folder, and
+the project's own checks on the same build. The tile rebuilt byte for
+byte as release 1.0's. The hand-off views (`make handoff`,
+`doc/integration.rst`) come from that build. What stays open, rows of
+`signoff/pending`:
 
+- Port-register skew of the top at SS, TT and FF (above and in
+  `runs/19_port_and_clear_repairs.rst`).
 - `make mutant-proofs` fails for mutants 90 and 20. `make mutant-cases`
   shows both at the tile's ports (`res_data` after a 24-cycle reset), so
   they are not equivalent there and no proof of them can pass. The
@@ -101,43 +100,43 @@ FP32 exponent field of at least 245, while 528 weights of at most 255 stay
 below 2^18 (a field of at most 144). 4 changes the value to which a step
 clears the sum, which only ever meets the zero factor of the step's first
 token. The tool runs at most twelve bench entries, and both levels use
-all twelve.
+all twelve, so the `rounding` and `frames` cases are played first in the
+`flat` and `clear` runs.
 
 ## Targets
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at sign-off, tile: setup / hold, both modes, SS to FF | no violation | +11.3 ps / +2.9 ps | `runs/17_release_signoff.rst` |
-| Port-register skew at sign-off, tile | 62.5 ps | 47.8 ps | `runs/17_release_signoff.rst` |
-| Core clock at sign-off, top: setup / hold, both modes, SS to FF | no violation | +33.5 ps / +13.6 ps | `runs/18_clock_eco_signoff.rst` |
-| Port-register skew at sign-off, top, SS / TT / FF | 62.5 ps | 43.4 / 49.4 / 54.7 ps | `runs/18_clock_eco_signoff.rst` |
-| Clock-pin slew at sign-off, top, TT | 60 ps | 49.4 ps | `runs/18_clock_eco_signoff.rst` |
-| Flat timing of both levels, func setup SS / hold SS, FF | no violation | +11.3 ps / +24.6 ps, +2.9 ps (shift: +587.7 ps / +24.6 ps, +2.9 ps) | `make flat-timing` in `runs/18_clock_eco_signoff.rst` |
-| Tile clock pin spread on the routed top, SS / FF (R11a) | 10 ps | 4.5 ps / 3.6 ps | `make flat-timing` in `runs/18_clock_eco_signoff.rst` |
-| Flat hold on the boundary paths at FF (R11a) | at least 5 ps | +10.0 ps | `make flat-timing` in `runs/18_clock_eco_signoff.rst` |
-| Global route overflow, tile / top | 0 | 0 / 0 | `runs/17_release_signoff.rst` |
-| Router markers, tile / top | 0 | 0 / 0 | `runs/17_release_signoff.rst` |
-| Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | sign-off's bench in `runs/18_clock_eco_signoff.rst` |
-| Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair, at 8 and 16 lanes | `make latency` in `runs/18_clock_eco_signoff.rst` |
-| Cells after synthesis against the plan, tile / top / block | within 10% of 62,000 / 19,000 / 266,000 | 61,561 / 18,790 / 265,034 | `make targets` in `runs/18_clock_eco_signoff.rst` |
-| Cells after synthesis against sign-off's ceiling (1.5 x locked `cells`), tile / top | 75,000 / 45,000 | 61,561 / 18,790 | sign-off runs of runs 17 and 18 |
-| Routed cells of the block against the plan | within 10% of about 322,000 | 327,853 (2.85 times the requirement's 115,000) | `make targets` in `runs/18_clock_eco_signoff.rst` |
-| Outline, tile / top | 40,626 / 199,272 um2 | 40,626 / 199,272 um2 | sign-off runs of runs 17 and 18 |
-| Bench coverage, lines and branches | 90% | tile 98.4% / 97.1%, top 99.1% / 98.4% | sign-off runs of runs 17 and 18 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | tile 29 / 18, top 27 / 19 | sign-off runs of runs 17 and 18 |
-| Tile utilization at RTL freeze | 53% | 52.9% placed | `make targets` in `runs/18_clock_eco_signoff.rst` |
-| Plain channels between tiles | 12 um | 11.98 um | `make targets` in `runs/18_clock_eco_signoff.rst` |
-| SLVT share over all levels | 25% of cells | 8.3% (routed) | `make targets` in `runs/18_clock_eco_signoff.rst` |
-| Scan chains shift end to end | every chain | 20 of 20 on the routed top, 4 of 4 in the tile | `make scan-shift` in `runs/18_clock_eco_signoff.rst` |
-| Static IR drop, top / tile | 1.5% / 0.5% | sign-off 1.088% / 1.183% (pass), `make ir-top` 0.969% / 0.779%; tile 0.289% | `runs/18_clock_eco_signoff.rst`, tile `runs/17_release_signoff.rst` |
-| Power of the workload at TT, tile / engine | reported | 74.39 / 318.58 mW | sign-off runs of runs 17 and 18 |
-| DRC and LVS, tile / top | clean | both pass at both levels | sign-off runs of runs 17 and 18 |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 22 of 22 steps pass, 19.7 minutes | `make ci` in a fresh clone of `e038114` |
+| Core clock at sign-off, tile: setup / hold, both modes, SS to FF | no violation | +11.3 ps / +2.9 ps | `runs/19_port_and_clear_repairs.rst` |
+| Port-register skew at sign-off, tile | 62.5 ps | 47.8 ps | `runs/19_port_and_clear_repairs.rst` |
+| Core clock at sign-off, top: setup / hold, both modes, SS to FF | no violation | +44.6 ps / +9.6 ps | `runs/19_port_and_clear_repairs.rst` |
+| Port-register skew at sign-off, top, SS / TT / FF | 62.5 ps | **66.7 / 69.9 / 73.3 ps, missed** (pending) | `runs/19_port_and_clear_repairs.rst` |
+| Clock-pin slew at sign-off, top, TT | 60 ps | 44.1 ps | `runs/19_port_and_clear_repairs.rst` |
+| Flat timing of both levels, func setup SS / hold SS, FF | no violation | +11.3 ps / +24.6 ps, +2.9 ps (shift: +634.3 ps / +24.6 ps, +2.9 ps) | `make flat-timing` in `runs/19_port_and_clear_repairs.rst` |
+| Tile clock pin spread on the routed top, SS / FF (R11a) | 10 ps | 4.8 ps / 3.6 ps | `make flat-timing` in `runs/19_port_and_clear_repairs.rst` |
+| Flat hold on the boundary paths at FF (R11a) | at least 5 ps | +7.0 ps | `make flat-timing` in `runs/19_port_and_clear_repairs.rst` |
+| Global route overflow, tile / top | 0 | 0 / 0 | `runs/19_port_and_clear_repairs.rst` |
+| Router markers, tile / top | 0 | 0 / 0 | `runs/19_port_and_clear_repairs.rst` |
+| Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | sign-off's bench in `runs/19_port_and_clear_repairs.rst` |
+| Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair, at 8 and 16 lanes | `make latency` in `runs/19_port_and_clear_repairs.rst` |
+| Cells after synthesis against the plan, tile / top / block | within 10% of 62,000 / 19,000 / 266,000 | 61,561 / 18,807 / 265,051 | `make targets` in `runs/19_port_and_clear_repairs.rst` |
+| Cells after synthesis against sign-off's ceiling (1.5 x locked `cells`), tile / top | 75,000 / 45,000 | 61,561 / 18,807 | sign-off runs of run 19 |
+| Routed cells of the block against the plan | within 10% of about 322,000 | 329,018 (2.86 times the requirement's 115,000) | `make targets` in `runs/19_port_and_clear_repairs.rst` |
+| Outline, tile / top | 40,626 / 199,272 um2 | 40,626 / 199,272 um2 | sign-off runs of run 19 |
+| Bench coverage, lines and branches | 90% | tile 98.7% / 97.9%, top 99.3% / 98.9% | sign-off runs of run 19 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | tile 29 / 18, top 27 / 19 | sign-off runs of run 19 |
+| Tile utilization at RTL freeze | 53% | 52.9% placed | `make targets` in `runs/19_port_and_clear_repairs.rst` |
+| Plain channels between tiles | 12 um | 11.98 um | `make targets` in `runs/19_port_and_clear_repairs.rst` |
+| SLVT share over all levels | 25% of cells | 8.3% (routed) | `make targets` in `runs/19_port_and_clear_repairs.rst` |
+| Scan chains shift end to end | every chain | 20 of 20 on the routed top, 4 of 4 in the tile | `make scan-shift` in `runs/19_port_and_clear_repairs.rst` |
+| Static IR drop, top / tile | 1.5% / 0.5% | sign-off 1.072% / 1.182% (pass), `make ir-top` 0.957% / 0.778%; tile 0.289% | `runs/19_port_and_clear_repairs.rst` |
+| Power of the workload at TT, tile / engine | reported | 74.36 / 318.14 mW | sign-off runs of run 19 |
+| DRC and LVS, tile / top | clean | both pass at both levels | sign-off runs of run 19 |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 22 of 22 steps pass, 21.5 minutes | `.ci/run` in a fresh clone of `4848a01` |
 
-The tile's figures come from its sign-off in `runs/17_release_signoff.rst`
-(commit `ee69e5d`), the top's and the project checks' from the same build
-after the clock ECO, `runs/18_clock_eco_signoff.rst`. The CI line is from
-a fresh clone.
+Every figure comes from the build of run 19 (`runs/19_port_and_clear_repairs.rst`):
+the tile's and the top's sign-off at `4848a01` and the project's own
+checks on the same build. The CI line is from a fresh clone.
 
 ## Using it
 
