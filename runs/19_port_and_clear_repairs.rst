@@ -252,8 +252,9 @@ build:
      - PASS
    * - ``make handoff``
      - 35 files
-     - 35 files; the engine's insertion views count 840 registers on
-       ``clk`` and leave out 75 on ``reg_clk`` (566.6, 442.1 and 371.6 ps)
+     - 35 files, commit ``af774ab``; the engine's insertion views count
+       840 registers on ``clk`` and leave out 75 on ``reg_clk`` (566.6,
+       442.1 and 371.6 ps)
 
 The ``5_4_clock_eco`` stage ran a second time in the same folder, after
 a what-if edit of its script had been reverted, and wrote the same

@@ -25,7 +25,10 @@ signoff/attn_engine.toml` ends `SIGNOFF FAIL attn_engine (not signed off):
 66.7, 69.9 and 73.3 ps at SS, TT and FF against 62.5 ps, listed in
 `signoff/pending` with its cause. Every other check of the top passes,
 among them setup (+44.6 ps at SS), hold (+9.6 ps at FF), DRC, LVS and
-static IR.
+static IR. The project's own checks pass on the same build (flat timing
+of both levels, the boundary budget, the IR stand-in, the design
+targets, scan shift, the four-state reset and the bank latency test),
+apart from `make mutant-proofs`, which stays failing and listed (below).
 
 Run 19 repairs two faults of the top's control logic that release 1.0
 has. A register read that a core reset overlapped could end with
@@ -159,7 +162,7 @@ off).
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels (tile first), then flat timing, the top's static IR model, the design targets, scan shift, reset and latency checks, and the hand-off views; it takes hours |
 | `make flat-timing`, `make ir-top`, `make targets` | the project's own flat timing of both levels, static IR of the top with the tiles' current along their straps, and the design targets (`doc/checks.rst`) |
 | `make reset-x`, `make scan-shift` | the four-state reset simulation and the scan shift through every chain |
-| `make mutant-proofs` | the tiles' lockstep proof, and equivalence proofs of four surviving mutants after a full reset (fails for 90 and 20, see Release 1.0) |
+| `make mutant-proofs` | the tiles' lockstep proof, and equivalence proofs of four surviving mutants after a full reset (fails for 90 and 20, see Releases) |
 | `make mutant-cases`, `make mutant-cases-fault` | directed tile cases that show mutants 90 and 20 at the tile's ports; the fault target expects no difference between equal tiles |
 | `make handoff`, `make handoff-fault` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty per mode and corner, hierarchical and flat netlists, SPEF, constraints per mode, pin files and pin tables, with checksums (`doc/integration.rst`); the fault target shows the flat netlist and pin checks failing |
 
