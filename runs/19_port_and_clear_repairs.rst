@@ -266,8 +266,9 @@ Not run or not changed
 
 The clock tree change that the skew needs was not run. The top was built
 once, so it was not rebuilt a second time for a byte-for-byte check, and
-``signoff run --release`` was not run on either level. CI ran in a fresh
-clone of ``4848a01`` (22 of 22 steps in 1,292 s). ``make mutant-proofs``
+``signoff run --release`` was not run on either level. CI ran in fresh
+clones of ``4848a01`` (22 of 22 steps in 1,292 s) and ``af774ab`` (22 of
+22 in 1,097 s). ``make mutant-proofs``
 was not rerun: its RTL is the tile's, which did not change, and it
 still fails for 90 and 20 (``signoff/pending``). The what-if of the stage
 with sign-off's port-register set and the flat netlist's reading

@@ -135,7 +135,7 @@ all twelve, so the `rounding` and `frames` cases are played first in the
 | Static IR drop, top / tile | 1.5% / 0.5% | sign-off 1.072% / 1.182% (pass), `make ir-top` 0.957% / 0.778%; tile 0.289% | `runs/19_port_and_clear_repairs.rst` |
 | Power of the workload at TT, tile / engine | reported | 74.36 / 318.14 mW | sign-off runs of run 19 |
 | DRC and LVS, tile / top | clean | both pass at both levels | sign-off runs of run 19 |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 22 of 22 steps pass, 21.5 minutes | `.ci/run` in a fresh clone of `4848a01` |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 22 of 22 steps pass, 18.3 minutes | `.ci/run` in a fresh clone of `af774ab` |
 
 Every figure comes from the build of run 19 (`runs/19_port_and_clear_repairs.rst`):
 the tile's and the top's sign-off at `4848a01` and the project's own
