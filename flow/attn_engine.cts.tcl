@@ -6,10 +6,12 @@ source flow/corners.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Split long clock wires, then balance the leaf clusters and the tiles' clock pins against the tiles' port registers
+# Split long clock wires, balance the leaf clusters and the tiles' clock pins against the tiles' port registers, then tap
+# the port-register branches that stay late from earlier in the tree
 source flow/clock_repeaters.tcl
 estimate_parasitics -placement
 source flow/balance_clock.tcl
+source flow/clock_retap.tcl
 detailed_placement -max_displacement {1500 300}
 
 # Time the built tree, with port budgets from its mean arrival

@@ -51,7 +51,8 @@ bank_tile_CTS_SCRIPT := flow/cts.tcl
 bank_tile_CTS_INPUTS := flow/balance_ports.tcl flow/boundary.tcl
 attn_engine_CTS_INPUT := 4_0_tree.odb
 attn_engine_CTS_SCRIPT := flow/attn_engine.cts.tcl
-attn_engine_CTS_INPUTS := flow/clock_repeaters.tcl flow/balance_clock.tcl flow/boundary.tcl
+attn_engine_CTS_INPUTS := flow/clock_repeaters.tcl flow/balance_clock.tcl flow/boundary.tcl flow/clock_tree.tcl \
+  flow/clock_retap.tcl
 
 # Whether the ECO stage repairs the routed level
 # The stage times the routed level from its own extraction (flow/extract.tcl), which gives sign-off's slack, and repairs
@@ -136,7 +137,7 @@ $(eval $(call backend_rules,bank_tile))
 $(eval $(call backend_rules,attn_engine))
 
 # The top's clock ECO on the routed database, ahead of its fill
-$(eval $(call openroad_stage,attn_engine,5_4_clock_eco,5_3_eco.odb,flow/clock_speedup.tcl,$(BACKEND_COMMON) flow/extract.tcl flow/boundary.tcl,SPEEDUP_LATE_PS=$(SPEEDUP_LATE_PS) SPEEDUP_LIMIT_PS=$(SPEEDUP_LIMIT_PS),timing))
+$(eval $(call openroad_stage,attn_engine,5_4_clock_eco,5_3_eco.odb,flow/clock_speedup.tcl,$(BACKEND_COMMON) flow/extract.tcl flow/boundary.tcl flow/clock_tree.tcl,SPEEDUP_LATE_PS=$(SPEEDUP_LATE_PS) SPEEDUP_LIMIT_PS=$(SPEEDUP_LIMIT_PS),timing))
 
 # The top's tree, ahead of its balancing and repair
 $(eval $(call openroad_stage,attn_engine,4_0_tree,3_4_detail_place.odb,flow/attn_engine.tree.tcl,$(BACKEND_COMMON) flow/tile_clock.tcl,,timing))
