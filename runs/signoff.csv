@@ -2,20 +2,20 @@ name,figure,value
 attn_engine,bench_lanes,8
 attn_engine,bench_step_cycles,16954
 attn_engine,bench_step_latency_cycles,17036
-attn_engine,cell_area_um2,5853.65
+attn_engine,cell_area_um2,5822.83
 attn_engine,core_area_um2,199178
 attn_engine,die_area_um2,199272
 attn_engine,excepted_endpoints,408
 attn_engine,exceptions,10
-attn_engine,hold_slack_ns,0.009622
+attn_engine,hold_slack_ns,0.009566
 attn_engine,max_delays_ns,1.25
 attn_engine,period_ns,1.25
-attn_engine,power_mw,318.139
-attn_engine,setup_slack_ns,0.044562
+attn_engine,power_mw,318.157
+attn_engine,setup_slack_ns,0.043056
 attn_engine,step_cycles_at_16_lanes,8477
 attn_engine,synth_cells,18807
 attn_engine,timed_endpoints,32780
-attn_engine,wire_length_um,578321
+attn_engine,wire_length_um,578212
 bank_tile,bench_lanes,8
 bank_tile,bench_step_cycles,16954
 bank_tile,bench_step_latency_cycles,17036
