@@ -9,10 +9,10 @@ port on the west edge, and its supplies at the bumps described below.
 Ports and protocols are in :doc:`interface`, and the design as built, with
 its sizes and margins, is in :doc:`plan`.
 
-Figures on this page come from the databases of run 19
-(``runs/19_port_and_clear_repairs.rst``) and from ``make handoff`` on
-them. The tile is signed off, and the engine misses port-register skew
-alone (see Status).
+Figures on this page come from the databases of run 20
+(``runs/20_register_tree_retap.rst``; the tile's are those of run 19,
+whose inputs did not change) and from ``make handoff`` on them. Both
+levels are signed off (see Status).
 
 Hand-off views
 --------------
@@ -86,7 +86,7 @@ The flat netlist is written by Yosys from the two final netlists
 (``flow/flat_netlist.tcl``). The run fails if a tile stays unexpanded, if
 the flat instance count differs from four times the tile's plus the
 engine's own, or if the block does not hold 38 memories. On the build of
-run 19 it counted:
+run 20 it counted:
 
 .. list-table::
    :header-rows: 1
@@ -96,13 +96,13 @@ run 19 it counted:
    * - ``bank_tile.v``
      - 72,367 (72,358 cells and 9 memories)
    * - ``attn_engine.v``
-     - 39,592 (39,586 cells, 2 memories and 4 tiles)
+     - 39,166 (39,160 cells, 2 memories and 4 tiles)
    * - ``attn_engine_flat.v``
-     - 329,056 (4 x 72,367 + 39,588), of which 38 memories
+     - 328,630 (4 x 72,367 + 39,162), of which 38 memories
 
 Read into OpenSTA with the kit's SS Liberty files and the memories'
 views, the flat netlist of release 1.0 linked with all 327,891 instances. That
-reading is not part of ``make handoff`` and was not repeated on run 19. ``make handoff-fault`` shows that
+reading is not part of ``make handoff`` and was not repeated on runs 19 and 20. ``make handoff-fault`` shows that
 both checks of the hand-off fail on a bad input: the tile read as a black
 box, and a tile pin file with two pins swapped.
 
@@ -384,7 +384,7 @@ plain channels, at (233.16, 235.16) for ``u_tile0``, (277.40, 235.16) for
 same pin, delayed at its root so that its boundary registers meet the
 tiles' registers.
 
-.. list-table:: Clock insertion, run 19 (ps)
+.. list-table:: Clock insertion, run 20 (ps)
    :header-rows: 1
 
    * - Figure
@@ -393,27 +393,27 @@ tiles' registers.
      - FF
    * - ``clk`` pin to the engine's port registers on ``clk``, mean
        (``attn_engine.func.CORNER.insertion``, 840 registers)
-     - 566.6
-     - 442.1
-     - 371.6
+     - 568.6
+     - 441.8
+     - 369.7
    * - tile ``clk`` pin to the tile's port registers, mean
        (``bank_tile.func.CORNER.insertion``, 820 registers)
      - 337.3
      - 257.0
      - 211.2
    * - ``clk`` pin to the tile ``clk`` pins, routed
-     - 239.7 to 244.6
+     - 240.2 to 249.6
      - not timed
-     - 151.8 to 155.4
+     - 151.3 to 159.5
 
 The timing models carry the insertion in their arcs, so you balance your
 tree against the engine's ``clk`` pin alone. The insertion files count
 the registers on ``clk`` that meet the level's ports through any logic.
 The engine's 75 registers on ``reg_clk`` behind the register port are
 left out, since they are measured from their own clock. Sign-off's mean
-over its 846 port registers on ``clk``, with its derates, is 560.2 ps at
-SS, 424.5 ps at TT and 348.6 ps at FF. The tile pin arrivals were timed by ``make
-flat-timing`` on the sign-off layout and parasitics of run 19.
+over its 846 port registers on ``clk``, with its derates, is 563.1 ps at
+SS, 426.8 ps at TT and 350.6 ps at FF. The tile pin arrivals were timed by ``make
+flat-timing`` on the sign-off layout and parasitics of run 20.
 
 Power
 -----
@@ -429,20 +429,18 @@ pad. If your bump array differs, rerun the analysis with your points,
 because the static drop depends on them.
 
 The static drop limit of 2% per rail is shared as 1.5% in the engine and
-0.5% in each tile, since their drops add. On the build of run 19 the tile
-reads 0.289%, and the engine 1.072% and 1.182% (VDD and VSS) in the sign-off
-tool and 0.957% and 0.778% in the project's own model of the top
-(``make ir-top``). The sign-off power of the workload is 74.36 mW a tile
-and 318.14 mW for the engine at TT.
+0.5% in each tile, since their drops add. On the builds of runs 19 and 20
+the tile reads 0.289%, and the engine 1.046% and 1.182% (VDD and VSS) in
+the sign-off tool and 0.931% and 0.737% in the project's own model of the
+top (``make ir-top``). The sign-off power of the workload is 74.36 mW a
+tile and 318.16 mW for the engine at TT.
 
 Status
 ------
 
-The views come from the databases of run 19. The tile's sign-off passes.
-The engine's fails on port-register skew alone (66.7, 69.9 and 73.3 ps at
-SS, TT and FF against 62.5 ps, the ``u_reg_core`` cluster beside the west
-register port), so the engine is not signed off and its port timing
-against the mean carries that spread. The views of release 1.0
-(``v1.0``), which both sign-off runs passed, come from a design with the
-two faults that run 19 repairs. What stays open is listed in the README
-and in ``signoff/pending``.
+The views come from the databases of run 20, and both levels' sign-off
+runs pass on them: the tile's of run 19 (its inputs did not change) and
+the engine's of run 20, with port-register skew of 47.8, 34.0 and 38.1 ps
+at SS, TT and FF against 62.5 ps. The views of release 1.0 (``v1.0``)
+come from a design with the two faults that run 19 repairs. What stays
+open is listed in the README and in ``signoff/pending``.

@@ -694,26 +694,34 @@ and feeds two structures from the same pin:
   port-register arrival (``flow/balance_clock.tcl``), and up to eight
   rounds at SS delay every leaf cluster that comes more than 18 ps ahead
   of that target. Clock nets longer than 80 um get a repeater halfway.
-  The routed top holds 3 root delay stages, 53 delay buffers of the tree
-  builder and 791 balance buffers.
+- Earlier taps (``flow/clock_retap.tcl``). Leaf balancing can only
+  delay, and the tree builder puts its branch points on the spine, so a
+  cluster far from it keeps the spine's full depth and a long wire. Such a
+  branch, whose registers all come more than 20 ps after the port
+  registers' mean and whose latest port register more than 40 ps after it
+  (SS, placement estimate, sign-off's set of port registers), is moved to
+  a buffer above it, reached through buffers only so that no clock gate is
+  passed by: the latest one early enough within 70 um, which keeps the
+  most of the tree in common with the other branches. BUFx4 stages at its
+  input then bring its port registers' mean to within half a stage of the
+  others'. On the top this moves the two branches of ``u_reg_core`` beside
+  the west register port, below ``clkbuf_4_5_0_clk_regs`` and
+  ``clkbuf_5_10_0_clk_regs`` on the spine, to ``clkbuf_0_clk_regs``,
+  with three stages each.
 
-Leaf balancing can only delay, so a cluster that is late after the tree
-stays late. The latest is ``u_reg_core`` beside the west register port,
-fed from the spine over two 215 um repeater chains. After the ECO, a
-scripted stage on the routed top (``flow/clock_speedup.tcl``) swaps the
-clock buffers above such a cluster to their SLVT twins. A buffer is
-swapped when every register under it arrives after the mean of the port
-registers and one of its port registers more than 40 ps after it, at SS.
-An SLVT twin has the same layout and pins as the LVT cell, so the swap
-moves no cell and no wire. On the build of run 19 it swapped 54 buffers
-and took the latest port register from 93.0 to 74.0 ps after the mean in
-the stage's own measure (late-derated arrivals at SS). The stage counts
-its port registers through buffers and inverters only (785 against
-sign-off's 846), and sign-off still reads 66.7 ps at SS and 73.3 ps at FF
-for the ``u_reg_core`` cluster, whose branch is SLVT throughout. It needs
-an earlier tap in the tree.
+The routed top holds 2 root delay stages, 35 delay buffers of the tree
+builder, 724 balance buffers and 6 delay stages of the two re-tapped
+branches. After the ECO, a scripted stage on the routed top
+(``flow/clock_speedup.tcl``) swaps the clock buffers above a cluster that
+the routed wires have made late to their SLVT twins: a buffer is swapped
+when every register under it arrives after the port registers' mean and
+one of its port registers more than 40 ps after it, at SS. An SLVT twin
+has the same layout and pins as the LVT cell, so the swap moves no cell
+and no wire. On the build of run 20 no branch qualified (latest port
+register 34.8 ps after the mean in the stage's own measure), and the
+stage kept the database as it was.
 
-.. list-table:: Clock arrival on the routed top, run 19 (ps)
+.. list-table:: Clock arrival on the routed top, run 20 (ps)
    :header-rows: 1
 
    * - Figure
@@ -721,21 +729,21 @@ an earlier tap in the tree.
      - TT
      - FF
    * - ``clk`` pin to the tile ``clk`` pins, spread
-     - 239.7 to 244.6, 4.8
+     - 240.2 to 249.6, 9.4
      - not timed
-     - 151.8 to 155.4, 3.6
+     - 151.3 to 159.5, 8.2
    * - ``clk`` pin to the top's port registers, mean (sign-off)
-     - 560.2
-     - 424.5
-     - 348.6
+     - 563.1
+     - 426.8
+     - 350.6
    * - Port-register skew, latest or earliest from the mean (sign-off,
        limit 62.5)
-     - 66.7, missed (43.4 in release 1.0)
-     - 69.9, missed (49.4)
-     - 73.3, missed (54.7)
+     - 47.8 (66.7 in run 19)
+     - 34.0 (69.9)
+     - 38.1 (73.3)
 
 The tile pin arrivals come from ``make flat-timing`` on the sign-off
-layout and parasitics of run 19 (``runs/19_port_and_clear_repairs.rst``),
+layout and parasitics of run 20 (``runs/20_register_tree_retap.rst``),
 and the port-register figures from the top's sign-off run of that build.
 
 Boundary budget
@@ -756,21 +764,25 @@ The budget across the boundary has two parts:
 
    * - Budget
      - Limit
-     - Run 19
+     - Run 20
    * - Spread of clock arrival at the four tile ``clk`` pins, routed top
        with its extracted parasitics, SS and FF
      - 10 ps
-     - 4.8 ps at SS, 3.6 ps at FF
+     - 9.4 ps at SS, 8.2 ps at FF (4.8 and 3.6 ps in run 19)
    * - Hold slack at FF on every boundary path, in flat timing of both
        levels with their parasitics
      - at least 5 ps
-     - +7.0 ps, ``u_tile1`` result outputs to ``u_result_gather``
+     - +7.0 ps, ``u_tile2`` result outputs to ``u_result_gather``
 
 These replace the first budget of at most 20 ps between any top and tile
 boundary register (design review R11, amended as R11a). No tree can meet
 that one, because each level's own port registers already spread over 60
 to 80 ps within sign-off's 62.5 ps port window. Both parts pass on the
-build of run 19. The top's ECO repairs hold to 20 ps on its own
+build of run 20, the pin spread with 0.6 ps to spare: the four branches
+below the crossing are placed and buffered alike, but the router gave
+them unlike wires (8.9 to 12.9 fF and 1.06 to 1.49 kohm in sign-off's SS
+extraction), and ``u_tile0`` and ``u_tile3`` come 8 to 9 ps after
+``u_tile1``. Nothing holds the branches' routes equal yet. The top's ECO repairs hold to 20 ps on its own
 extraction, which equals sign-off's within about 1 ps (the correlation of
 ``runs/16_matched_clock_grid_and_hold.rst``), so the boundary keeps its
 margin after the reroute.

@@ -392,6 +392,16 @@ them.
      - 0
      - 0
      - 199,272 die
+   * - ``20_register_tree_retap``
+     - ``952c050``
+     - ``attn_engine``
+     - sign-off (``SIGNOFF PASS``)
+     - +43.1
+     - 0
+     - +9.6 FF
+     - 0
+     - 0
+     - 199,272 die
 
 Records
 -------
@@ -449,6 +459,9 @@ Records
   runs that show them, the clk-only insertion view, the top rebuilt from
   synthesis and its sign-off, which misses port-register skew at the
   ``u_reg_core`` cluster.
+* ``20_register_tree_retap.rst``: the tree stage's earlier tap for late
+  port-register branches, the top rebuilt from its tree stage and signed
+  off, the release bars at both levels, and the own checks on that build.
 
 ``signoff.csv`` holds the figures of each level's last complete sign-off
 run on a layout that ``make`` builds; ``signoff run --record`` writes it

@@ -9,26 +9,24 @@ FP32, and returns the weighted sum of V for each head in BF16. Four bank
 tiles (`bank_tile`, hardened once and placed four times) sit around a
 crossbar in the top level (`attn_engine`), with 38 SRAM macros in all.
 
-![Routed top level of run 19](runs/img/attn_engine_routed.png)
+![Routed top level of run 20](runs/img/attn_engine_routed.png)
 
-The picture is the routed top of run 19 (`runs/19_port_and_clear_repairs.rst`):
+The picture is the routed top of run 20 (`runs/20_register_tree_retap.rst`):
 the four bank tiles around the spine, the north band with the three
 256-bit interfaces, and the two sink memories in the spine.
 
 ## Status
 
-The tile is **signed off**, and the top is **not signed off** at this
-commit. On the build of run 19, `signoff run signoff/bank_tile.toml` ends
-`SIGNOFF PASS bank_tile: 28 passed`, and `signoff run
-signoff/attn_engine.toml` ends `SIGNOFF FAIL attn_engine (not signed off):
-28 passed; failed: clocks`. The top's one miss is port-register skew:
-66.7, 69.9 and 73.3 ps at SS, TT and FF against 62.5 ps, listed in
-`signoff/pending` with its cause. Every other check of the top passes,
-among them setup (+44.6 ps at SS), hold (+9.6 ps at FF), DRC, LVS and
-static IR. The project's own checks pass on the same build (flat timing
-of both levels, the boundary budget, the IR stand-in, the design
-targets, scan shift, the four-state reset and the bank latency test),
-apart from `make mutant-proofs`, which stays failing and listed (below).
+Both levels are **signed off**. On the build of run 20, `signoff run
+signoff/attn_engine.toml` ends `SIGNOFF PASS attn_engine: 29 passed`
+(at `952c050`), and the tile's run of run 19 ends `SIGNOFF PASS
+bank_tile: 28 passed`; the tile's inputs have not changed since, and it
+rebuilt byte for byte as release 1.0's. `signoff run --release` passes
+at both levels on the same build. The project's own checks pass on it
+(flat timing of both levels, the boundary budget, the IR stand-in, the
+design targets, scan shift, the four-state reset and the bank latency
+test), apart from `make mutant-proofs`, which stays failing and listed
+(below).
 
 Run 19 repairs two faults of the top's control logic that release 1.0
 has. A register read that a core reset overlapped could end with
@@ -40,17 +38,19 @@ that time. A `CLEAR` applied on the edge that took an append frame's
 first beat split the frame between the old and the new window. A clear is
 now applied only while `kv_ready` is low. The bench's `reset_read` and
 `clear_race` runs fail on the RTL of release 1.0 and pass now, at 8 and
-16 lanes. The engine's clock insertion view now counts only the port
+16 lanes. The engine's clock insertion view counts only the port
 registers on `clk` (`doc/integration.rst`).
 
-The top was rebuilt from synthesis for these repairs, and its clock tree
-came out with the `u_reg_core` cluster beside the west register port
-later than in release 1.0. That branch hangs 215 um from the register
-tree's spine, and the scripted clock ECO (`flow/clock_speedup.tcl`,
-stage `5_4_clock_eco`) has already swapped every buffer on it to SLVT. A
-what-if of the stage with sign-off's own set of port registers still read
-73.0 ps at FF, so the branch needs an earlier tap in the tree, which was
-not run.
+The top rebuilt for those repairs missed port-register skew (66.7, 69.9
+and 73.3 ps at SS, TT and FF against 62.5 ps): the `u_reg_core` cluster
+beside the west register port hung on the register tree's spine five
+levels down and then on a 215 um branch. Run 20 adds a step to the top's
+clock tree stage (`flow/clock_retap.tcl`) that feeds such a branch from
+the latest buffer above it that is early enough and near, and delays it
+with buffers to the other port registers' mean. The rebuilt top reads
+47.8, 34.0 and 38.1 ps. The scripted clock ECO on the routed top
+(`flow/clock_speedup.tcl`, stage `5_4_clock_eco`) stays in the flow and
+found nothing to swap on this build.
 
 The outline has been fixed since RTL freeze: a tile of 233.28 x 174.15 um
 and a die of 510.56 x 390.30 um (199,272 um2), both locked as goals.
@@ -64,24 +64,39 @@ holds each level to them and to the locked ceilings.
 
 ## Releases
 
-Release 1.0 is tagged `v1.0` (`9d59fa9`). Both levels of it were signed
-off (`runs/17_release_signoff.rst`, `runs/18_clock_eco_signoff.rst`), and
-it has the two faults above. The commits after it carry the repairs and
-the build of run 19, whose top is not signed off, so no later release is
-tagged. The figures below come from run 19: the tile's sign-off and the
-top's sign-off at `4848a01`, on a build from an empty build folder, and
-the project's own checks on the same build. The tile rebuilt byte for
-byte as release 1.0's. The hand-off views (`make handoff`,
-`doc/integration.rst`) come from that build. What stays open, rows of
-`signoff/pending`:
+Release 1.1 is tagged `v1.1`. Its layouts were built at `21b9794` (the
+top from its clock tree stage on, in the build folder of run 19, whose
+synthesis, placement and tile it keeps) and signed off at `952c050`; the
+commits after that change documents only. It carries the two repairs of
+run 19 and the clock tree step of run 20. Release 1.0 is tagged `v1.0`
+(`9d59fa9`); both levels of it were signed off
+(`runs/17_release_signoff.rst`, `runs/18_clock_eco_signoff.rst`), and it
+has the two faults above.
 
-- Port-register skew of the top at SS, TT and FF (above and in
-  `runs/19_port_and_clear_repairs.rst`).
+The figures below come from run 20 for the top (its sign-off at
+`952c050` and the project's own checks on that build) and from run 19
+for the tile, whose build and sign-off run 20 kept. The hand-off views
+(`make handoff`, `doc/integration.rst`) come from the build of run 20.
+What stays open, a row of `signoff/pending`:
+
 - `make mutant-proofs` fails for mutants 90 and 20. `make mutant-cases`
   shows both at the tile's ports (`res_data` after a 24-cycle reset), so
   they are not equivalent there and no proof of them can pass. The
   sequences that show them are ones the top never sends, and the engine's
   ports are not shown to differ.
+
+Weaknesses of the build of run 20, none of them a miss:
+
+- The tile clock pins spread 9.4 ps at SS against the boundary budget's
+  10 ps (`make flat-timing`; 4.8 ps in run 19). The four branches below
+  the crossing are placed and buffered alike, but the router gave them
+  unlike wires, and nothing holds their routes equal.
+- The ECO's hold repair on the top stopped at +3.2 ps of its 20 ps margin
+  (RSZ-0064), and sign-off reads +9.6 ps of hold at FF.
+- The top was built once from its clock tree stage, in the build folder
+  of run 19, and not a second time for a byte-for-byte check. The stamps
+  rebuild a stage when the content of its inputs changes, so the stages
+  it kept match the committed files.
 
 Seven mutants survive sign-off's draw: 22, 90 and 95 in the tile, and 4,
 20, 29 and 105 in the top. Mutant 10, which started every step one or two
@@ -112,34 +127,36 @@ all twelve, so the `rounding` and `frames` cases are played first in the
 | --- | --- | --- | --- |
 | Core clock at sign-off, tile: setup / hold, both modes, SS to FF | no violation | +11.3 ps / +2.9 ps | `runs/19_port_and_clear_repairs.rst` |
 | Port-register skew at sign-off, tile | 62.5 ps | 47.8 ps | `runs/19_port_and_clear_repairs.rst` |
-| Core clock at sign-off, top: setup / hold, both modes, SS to FF | no violation | +44.6 ps / +9.6 ps | `runs/19_port_and_clear_repairs.rst` |
-| Port-register skew at sign-off, top, SS / TT / FF | 62.5 ps | **66.7 / 69.9 / 73.3 ps, missed** (pending) | `runs/19_port_and_clear_repairs.rst` |
-| Clock-pin slew at sign-off, top, TT | 60 ps | 44.1 ps | `runs/19_port_and_clear_repairs.rst` |
-| Flat timing of both levels, func setup SS / hold SS, FF | no violation | +11.3 ps / +24.6 ps, +2.9 ps (shift: +634.3 ps / +24.6 ps, +2.9 ps) | `make flat-timing` in `runs/19_port_and_clear_repairs.rst` |
-| Tile clock pin spread on the routed top, SS / FF (R11a) | 10 ps | 4.8 ps / 3.6 ps | `make flat-timing` in `runs/19_port_and_clear_repairs.rst` |
-| Flat hold on the boundary paths at FF (R11a) | at least 5 ps | +7.0 ps | `make flat-timing` in `runs/19_port_and_clear_repairs.rst` |
-| Global route overflow, tile / top | 0 | 0 / 0 | `runs/19_port_and_clear_repairs.rst` |
-| Router markers, tile / top | 0 | 0 / 0 | `runs/19_port_and_clear_repairs.rst` |
-| Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | sign-off's bench in `runs/19_port_and_clear_repairs.rst` |
-| Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair, at 8 and 16 lanes | `make latency` in `runs/19_port_and_clear_repairs.rst` |
-| Cells after synthesis against the plan, tile / top / block | within 10% of 62,000 / 19,000 / 266,000 | 61,561 / 18,807 / 265,051 | `make targets` in `runs/19_port_and_clear_repairs.rst` |
-| Cells after synthesis against sign-off's ceiling (1.5 x locked `cells`), tile / top | 75,000 / 45,000 | 61,561 / 18,807 | sign-off runs of run 19 |
-| Routed cells of the block against the plan | within 10% of about 322,000 | 329,018 (2.86 times the requirement's 115,000) | `make targets` in `runs/19_port_and_clear_repairs.rst` |
-| Outline, tile / top | 40,626 / 199,272 um2 | 40,626 / 199,272 um2 | sign-off runs of run 19 |
-| Bench coverage, lines and branches | 90% | tile 98.7% / 97.9%, top 99.3% / 98.9% | sign-off runs of run 19 |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | tile 29 / 18, top 27 / 19 | sign-off runs of run 19 |
-| Tile utilization at RTL freeze | 53% | 52.9% placed | `make targets` in `runs/19_port_and_clear_repairs.rst` |
-| Plain channels between tiles | 12 um | 11.98 um | `make targets` in `runs/19_port_and_clear_repairs.rst` |
-| SLVT share over all levels | 25% of cells | 8.3% (routed) | `make targets` in `runs/19_port_and_clear_repairs.rst` |
-| Scan chains shift end to end | every chain | 20 of 20 on the routed top, 4 of 4 in the tile | `make scan-shift` in `runs/19_port_and_clear_repairs.rst` |
-| Static IR drop, top / tile | 1.5% / 0.5% | sign-off 1.072% / 1.182% (pass), `make ir-top` 0.957% / 0.778%; tile 0.289% | `runs/19_port_and_clear_repairs.rst` |
-| Power of the workload at TT, tile / engine | reported | 74.36 / 318.14 mW | sign-off runs of run 19 |
-| DRC and LVS, tile / top | clean | both pass at both levels | sign-off runs of run 19 |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 22 of 22 steps pass, 18.3 minutes | `.ci/run` in a fresh clone of `af774ab` |
+| Core clock at sign-off, top: setup / hold, both modes, SS to FF | no violation | +43.1 ps / +9.6 ps | `runs/20_register_tree_retap.rst` |
+| Port-register skew at sign-off, top, SS / TT / FF | 62.5 ps | 47.8 / 34.0 / 38.1 ps | `runs/20_register_tree_retap.rst` |
+| Clock-pin slew at sign-off, top, TT | 60 ps | 49.4 ps | `runs/20_register_tree_retap.rst` |
+| Flat timing of both levels, func setup SS / hold SS, FF | no violation | +11.3 ps / +24.6 ps, +2.9 ps (shift: +639.4 ps / +24.6 ps, +2.9 ps) | `make flat-timing` in `runs/20_register_tree_retap.rst` |
+| Tile clock pin spread on the routed top, SS / FF (R11a) | 10 ps | 9.4 ps / 8.2 ps | `make flat-timing` in `runs/20_register_tree_retap.rst` |
+| Flat hold on the boundary paths at FF (R11a) | at least 5 ps | +7.0 ps | `make flat-timing` in `runs/20_register_tree_retap.rst` |
+| Global route overflow, tile / top | 0 | 0 / 0 | `runs/19_port_and_clear_repairs.rst` / `runs/20_register_tree_retap.rst` |
+| Router markers, tile / top | 0 | 0 / 0 | `runs/19_port_and_clear_repairs.rst` / `runs/20_register_tree_retap.rst` |
+| Decode step at 16 lanes (`step_cycles * lanes / 16`) | 8,600 cycles | 8,477 (16,954 cycles at 8 lanes) | sign-off's bench in `runs/20_register_tree_retap.rst` |
+| Bank access latency, all 20 source-tile pairs | exactly 8 cycles | 8 on every pair, at 8 and 16 lanes | `make latency` in `runs/20_register_tree_retap.rst` |
+| Cells after synthesis against the plan, tile / top / block | within 10% of 62,000 / 19,000 / 266,000 | 61,561 / 18,807 / 265,051 | `make targets` in `runs/20_register_tree_retap.rst` |
+| Cells after synthesis against sign-off's ceiling (1.5 x locked `cells`), tile / top | 75,000 / 45,000 | 61,561 / 18,807 | sign-off runs of runs 19 and 20 |
+| Routed cells of the block against the plan | within 10% of about 322,000 | 328,592 (2.86 times the requirement's 115,000) | `make targets` in `runs/20_register_tree_retap.rst` |
+| Outline, tile / top | 40,626 / 199,272 um2 | 40,626 / 199,272 um2 | sign-off runs of runs 19 and 20 |
+| Bench coverage, lines and branches | 90% | tile 98.7% / 97.9%, top 99.3% / 98.9% | sign-off runs of runs 19 and 20 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | tile 29 / 18, top 27 / 19 | sign-off runs of runs 19 and 20 |
+| Tile utilization at RTL freeze | 53% | 52.9% placed | `make targets` in `runs/20_register_tree_retap.rst` |
+| Plain channels between tiles | 12 um | 11.98 um | `make targets` in `runs/20_register_tree_retap.rst` |
+| SLVT share over all levels | 25% of cells | 8.3% (routed) | `make targets` in `runs/20_register_tree_retap.rst` |
+| Scan chains shift end to end | every chain | 20 of 20 on the routed top, 4 of 4 in the tile | `make scan-shift` in `runs/20_register_tree_retap.rst` |
+| Static IR drop, top / tile | 1.5% / 0.5% | sign-off 1.046% / 1.182% (pass), `make ir-top` 0.931% / 0.737%; tile 0.289% | `runs/20_register_tree_retap.rst` / `runs/19_port_and_clear_repairs.rst` |
+| Power of the workload at TT, tile / engine | reported | 74.36 / 318.16 mW | sign-off runs of runs 19 and 20 |
+| DRC and LVS, tile / top | clean | both pass at both levels | sign-off runs of runs 19 and 20 |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes, about 20 minutes | 22 of 22 steps pass, 20.6 minutes | `.ci/run` in a fresh clone of `952c050` |
 
-Every figure comes from the build of run 19 (`runs/19_port_and_clear_repairs.rst`):
-the tile's and the top's sign-off at `4848a01` and the project's own
-checks on the same build. The CI line is from a fresh clone.
+The tile's sign-off figures come from run 19 (`runs/19_port_and_clear_repairs.rst`,
+sign-off at `4848a01`), whose tile build run 20 kept. The top's come
+from run 20 (`runs/20_register_tree_retap.rst`, sign-off at `952c050`),
+and the project's own checks ran on the build of run 20. The CI line is
+from a fresh clone.
 
 ## Using it
 
