@@ -681,11 +681,17 @@ and feeds two structures from the same pin:
   layers and buffers, one BUFx12f at 2 um from the crossing and one 2 um
   outside each pin, reach the four tile ``clk`` pins, which the floorplan
   places symmetrically about that point. The trunk and branches are
-  routed at double width and spacing and built before the tree builder
-  runs, with the tiles disconnected from ``clk``, so the builder never
-  rebuffers them. Matched branches track each other across corners and
-  across the extraction, where an earlier balance of unlike branches on
-  placement estimates left ``u_tile2`` 40 ps late once routed.
+  built before the tree builder runs, with the tiles disconnected from
+  ``clk``, so the builder never rebuffers them. Matched branches track
+  each other across corners and across the extraction, where an earlier
+  balance of unlike branches on placement estimates left ``u_tile2`` 40
+  ps late once routed. Their wires are not matched: the tree stage gives
+  the trunk and branch nets a double width and spacing rule, but the
+  global route stage (``flow/global_route.tcl``) takes every clock net's
+  non-default rule off before it routes, this one included, and nothing
+  holds the four branches to the same layers. In run 20 the branch to
+  ``u_tile1`` went up to M6 and M7 and the other three stayed on M4 and
+  M5, and the pins spread 9.4 ps at SS (see the boundary budget).
 - The register tree. The tree builder clusters the top's registers and
   memories with LVT BUFx12f and BUFx8 buffers. Because the tiles' port
   registers are reached through the trunk and the tiles' own trees, the
@@ -779,10 +785,12 @@ boundary register (design review R11, amended as R11a). No tree can meet
 that one, because each level's own port registers already spread over 60
 to 80 ps within sign-off's 62.5 ps port window. Both parts pass on the
 build of run 20, the pin spread with 0.6 ps to spare: the four branches
-below the crossing are placed and buffered alike, but the router gave
-them unlike wires (8.9 to 12.9 fF and 1.06 to 1.49 kohm in sign-off's SS
-extraction), and ``u_tile0`` and ``u_tile3`` come 8 to 9 ps after
-``u_tile1``. Nothing holds the branches' routes equal yet. The top's ECO repairs hold to 20 ps on its own
+below the crossing are placed and buffered alike, but they are routed
+without their non-default rule and on unlike layers (8.9 to 12.9 fF and
+1.06 to 1.49 kohm in sign-off's SS extraction), and ``u_tile0`` and
+``u_tile3`` come 8 to 9 ps after ``u_tile1``. Keeping the rule and one
+layer pair on all four branches is the open fix; it needs a new global
+route of the top and was not run. The top's ECO repairs hold to 20 ps on its own
 extraction, which equals sign-off's within about 1 ps (the correlation of
 ``runs/16_matched_clock_grid_and_hold.rst``), so the boundary keeps its
 margin after the reroute.

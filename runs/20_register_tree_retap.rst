@@ -241,8 +241,16 @@ places are those of run 19. Their routes are not: in sign-off's SS
 extraction the four branch nets from the crossing read 12.2, 9.9, 8.9
 and 12.9 fF and 1.48, 1.06, 1.49 and 1.47 kohm (``u_tile0`` to
 ``u_tile3``), and ``u_tile0`` and ``u_tile3`` come 8.0 and 9.4 ps after
-``u_tile1``. Nothing in the flow holds the branches' routes equal; that
-is listed as a weakness in the README.
+``u_tile1``. The branch to ``u_tile1`` runs 50 um on M7 and 17 um on
+M6, the other three 53 um on M5 and 17 to 18 um on M4 (``6_final.def``).
+The tree stage gives the trunk and branches a double width and spacing
+rule (``flow/tile_clock.tcl``), but the global route stage takes every
+clock net's non-default rule off before routing
+(``flow/global_route.tcl``), this one too, so they are routed at the
+default width on whatever layers the router picks, and ``doc/plan.rst``
+said otherwise until this record. Keeping the rule and one layer pair on
+the four branches is the fix; it needs a new global route of the top and
+was not run. The README lists it as a weakness.
 
 Not run or not changed
 ----------------------

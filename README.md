@@ -89,8 +89,11 @@ Weaknesses of the build of run 20, none of them a miss:
 
 - The tile clock pins spread 9.4 ps at SS against the boundary budget's
   10 ps (`make flat-timing`; 4.8 ps in run 19). The four branches below
-  the crossing are placed and buffered alike, but the router gave them
-  unlike wires, and nothing holds their routes equal.
+  the crossing are placed and buffered alike, but the global route stage
+  takes their double width and spacing rule off with the tree's, and
+  the router took the branch to `u_tile1` up to M6 and M7 and the others
+  on M4 and M5. Keeping the rule and one layer pair on the branches needs
+  a new global route of the top, which was not run.
 - The ECO's hold repair on the top stopped at +3.2 ps of its 20 ps margin
   (RSZ-0064), and sign-off reads +9.6 ps of hold at FF.
 - The top was built once from its clock tree stage, in the build folder
