@@ -250,7 +250,13 @@ clock net's non-default rule off before routing
 default width on whatever layers the router picks, and ``doc/plan.rst``
 said otherwise until this record. Keeping the rule and one layer pair on
 the four branches is the fix; it needs a new global route of the top and
-was not run. The README lists it as a weakness.
+was not run. A what-if of the global route stage alone on this build's
+tree, in a scratch folder, read the four pins within 1.1 ps of each other
+on the global routes both as the stage stands (249.6 to 250.7 ps at SS)
+and with the branches' rule kept (233.9 to 234.6 ps), so the global
+route's estimate does not show the mismatch, and a change has to be
+judged after detailed routing and extraction. The README lists it as a
+weakness.
 
 Not run or not changed
 ----------------------
