@@ -261,8 +261,15 @@ weakness.
 Not run or not changed
 ----------------------
 
-The top was built once from its tree stage, in the build folder of run
-19, and not rebuilt a second time for a byte-for-byte check. The two
+The top was built a second time from its tree stage, in a fresh clone of
+``ffa9075`` (the flow files of ``21b9794``) whose build folder held
+copies of the tile, the kit's Liberty copies and the top's stages up to
+``4_0_tree`` with their stamps: ``make attn_engine-gds`` at 8 threads
+reran ``4_1_cts`` onward and wrote the same bytes at every stage
+(``4_1_cts.odb`` ``0d646eb1...``, ``5_2_detail_route.odb``
+``2f429e05...``, ``5_3_eco.odb`` ``11a33f1e...``, ``6_final.odb``
+``25c25101...``, GDS ``64f73e30...``), in 81 minutes beside other runs.
+The two
 trial choices of the tap's source were run on the balanced tree of the
 tree stage only, in a scratch folder, and are not part of any make
 target. ``make mutant-proofs`` was not rerun: its RTL is the tile's,

@@ -85,7 +85,10 @@ What stays open, a row of `signoff/pending`:
   sequences that show them are ones the top never sends, and the engine's
   ports are not shown to differ.
 
-Weaknesses of the build of run 20, none of them a miss:
+The top was built a second time from its clock tree stage, in a fresh
+clone of `ffa9075` with copies of the kept stages, and every database and
+the GDS came out byte for byte the same. Weaknesses of the build of run
+20, none of them a miss:
 
 - The tile clock pins spread 9.4 ps at SS against the boundary budget's
   10 ps (`make flat-timing`; 4.8 ps in run 19). The four branches below
@@ -96,10 +99,6 @@ Weaknesses of the build of run 20, none of them a miss:
   a new global route of the top, which was not run.
 - The ECO's hold repair on the top stopped at +3.2 ps of its 20 ps margin
   (RSZ-0064), and sign-off reads +9.6 ps of hold at FF.
-- The top was built once from its clock tree stage, in the build folder
-  of run 19, and not a second time for a byte-for-byte check. The stamps
-  rebuild a stage when the content of its inputs changes, so the stages
-  it kept match the committed files.
 
 Seven mutants survive sign-off's draw: 22, 90 and 95 in the tile, and 4,
 20, 29 and 105 in the top. Mutant 10, which started every step one or two
