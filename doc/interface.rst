@@ -415,7 +415,10 @@ An access is a four-phase handshake on ``reg_clk``. Hold ``reg_we``,
 ``reg_rdata`` and ``reg_err`` are valid while ``reg_ack`` is high. An
 access takes seven ``reg_clk`` cycles from the rise of ``reg_req`` to the
 rise of ``reg_ack``, and ``reg_ack`` falls at the fifth ``reg_clk`` edge
-after ``reg_req`` falls.
+after ``reg_req`` falls. An access whose ``reg_req`` rises before the
+second ``reg_clk`` edge after ``reg_rst_n`` rises takes one or two cycles
+more: the port registers ``reg_req`` from the third edge after the release
+on, once its two-flop synchronizer of ``reg_rst_n`` has passed the release.
 
 An access during which the core is in reset ends with ``reg_ack`` and
 ``reg_err`` high. A read then returns zero, and a write is either not

@@ -17,67 +17,29 @@ the four bank tiles around the spine, the north band with the three
 
 ## Status
 
-Both levels are **signed off**. On the build of run 20, `signoff run
-signoff/attn_engine.toml` ends `SIGNOFF PASS attn_engine: 29 passed`
-(at `952c050`), and the tile's run of run 19 ends `SIGNOFF PASS
-bank_tile: 28 passed`; the tile's inputs have not changed since, and it
-rebuilt byte for byte as release 1.0's. `signoff run --release` passes
-at both levels on the same build. The project's own checks pass on it
-(flat timing of both levels, the boundary budget, the IR stand-in, the
-design targets, scan shift, the four-state reset and the bank latency
-test), apart from `make mutant-proofs`, which stays failing and listed
-(below).
+Both levels are **signed off**. `signoff run signoff/attn_engine.toml`
+ends `SIGNOFF PASS attn_engine: 29 passed` on the build of run 20 (at
+`952c050`), and `signoff run signoff/bank_tile.toml` ends `SIGNOFF PASS
+bank_tile: 28 passed` on the tile build of run 19 (at `4848a01`), which
+run 20 keeps. `signoff run --release` passes at both levels on the build
+of run 20. The project's own checks pass on it (flat timing of both levels,
+the boundary budget, the IR stand-in, the design targets, scan shift, the
+four-state reset and the bank latency test), apart from `make
+mutant-proofs`, which fails and is listed below. A second build of the
+top from its clock tree stage, in a fresh clone, writes every database
+and the GDS byte for byte the same (`runs/20_register_tree_retap.rst`).
 
-Run 19 repairs two faults of the top's control logic that release 1.0
-has. A register read that a core reset overlapped could end with
-`reg_err` low and zero data, because the register port took the core's
-read data as soon as it saw the acknowledge, after the reset had already
-cleared it. The port now holds each response two `reg_clk` cycles and
-ends the access with `reg_err` if its copy of the core reset shows in
-that time. A `CLEAR` applied on the edge that took an append frame's
-first beat split the frame between the old and the new window. A clear is
-now applied only while `kv_ready` is low. The bench's `reset_read` and
-`clear_race` runs fail on the RTL of release 1.0 and pass now, at 8 and
-16 lanes. The engine's clock insertion view counts only the port
-registers on `clk` (`doc/integration.rst`).
-
-The top rebuilt for those repairs missed port-register skew (66.7, 69.9
-and 73.3 ps at SS, TT and FF against 62.5 ps): the `u_reg_core` cluster
-beside the west register port hung on the register tree's spine five
-levels down and then on a 215 um branch. Run 20 adds a step to the top's
-clock tree stage (`flow/clock_retap.tcl`) that feeds such a branch from
-the latest buffer above it that is early enough and near, and delays it
-with buffers to the other port registers' mean. The rebuilt top reads
-47.8, 34.0 and 38.1 ps. The scripted clock ECO on the routed top
-(`flow/clock_speedup.tcl`, stage `5_4_clock_eco`) stays in the flow and
-found nothing to swap on this build.
-
-The outline has been fixed since RTL freeze: a tile of 233.28 x 174.15 um
-and a die of 510.56 x 390.30 um (199,272 um2), both locked as goals.
+The outline is a tile of 233.28 x 174.15 um and a die of 510.56 x 390.30
+um (199,272 um2), both locked as goals.
 
 The block is 2.86 times the requirement's estimate of about 115,000 cells
-(329,018 routed), because that estimate left out the 41-bit accumulators
+(328,592 routed), because that estimate left out the 41-bit accumulators
 of the value lanes, the drain normalizers and the block exponents held in
 flops. The plan holds the trial synthesis figures (about 62,000 cells a
 tile, 19,000 in the top, 266,000 after synthesis), and `make targets`
 holds each level to them and to the locked ceilings.
 
-## Releases
-
-Release 1.1 is tagged `v1.1`. Its layouts were built at `21b9794` (the
-top from its clock tree stage on, in the build folder of run 19, whose
-synthesis, placement and tile it keeps) and signed off at `952c050`; the
-commits after that change documents only. It carries the two repairs of
-run 19 and the clock tree step of run 20. Release 1.0 is tagged `v1.0`
-(`9d59fa9`); both levels of it were signed off
-(`runs/17_release_signoff.rst`, `runs/18_clock_eco_signoff.rst`), and it
-has the two faults above.
-
-The figures below come from run 20 for the top (its sign-off at
-`952c050` and the project's own checks on that build) and from run 19
-for the tile, whose build and sign-off run 20 kept. The hand-off views
-(`make handoff`, `doc/integration.rst`) come from the build of run 20.
-What stays open, a row of `signoff/pending`:
+Open, a row of `signoff/pending`:
 
 - `make mutant-proofs` fails for mutants 90 and 20. `make mutant-cases`
   shows both at the tile's ports (`res_data` after a 24-cycle reset), so
@@ -85,23 +47,19 @@ What stays open, a row of `signoff/pending`:
   sequences that show them are ones the top never sends, and the engine's
   ports are not shown to differ.
 
-The top was built a second time from its clock tree stage, in a fresh
-clone of `ffa9075` with copies of the kept stages, and every database and
-the GDS came out byte for byte the same. Weaknesses of the build of run
-20, none of them a miss:
+Weaknesses of the signed-off build, none of them a miss:
 
 - The tile clock pins spread 9.4 ps at SS against the boundary budget's
-  10 ps (`make flat-timing`; 4.8 ps in run 19). The four branches below
-  the crossing are placed and buffered alike, but the global route stage
-  takes their double width and spacing rule off with the tree's, and
-  the router took the branch to `u_tile1` up to M6 and M7 and the others
-  on M4 and M5. Keeping the rule and one layer pair on the branches needs
-  a new global route of the top, which was not run.
-- The ECO's hold repair on the top stopped at +3.2 ps of its 20 ps margin
+  10 ps (`make flat-timing`). The four branches below the crossing are
+  placed and buffered alike, but `flow/global_route.tcl` takes their
+  double width and spacing rule off with the tree's, and the router puts
+  the branch to `u_tile1` on M6 and M7 and the others on M4 and M5.
+  Keeping the rule and one layer pair on the branches is not in the flow.
+- The ECO's hold repair on the top stops at +3.2 ps of its 20 ps margin
   (RSZ-0064), and sign-off reads +9.6 ps of hold at FF.
 
 Seven mutants survive sign-off's draw: 22, 90 and 95 in the tile, and 4,
-20, 29 and 105 in the top. Mutant 10, which started every step one or two
+20, 29 and 105 in the top. Mutant 10, which starts every step one or two
 cycles early with the same results, is killed by the bench's step timing
 check, which holds every step to the exact edges of `doc/interface.rst`
 (`make bench-fault` shows the check failing on it). `make mutant-proofs`
@@ -113,15 +71,27 @@ ports, although only an assertion in the RTL could catch it, since the
 bench uses the ports alone. 90 and 20 differ at the tile's ports after a
 full reset (`make mutant-cases`): 90 keeps the valid bits of the cycles
 before the reset, so a weight code loads during the reset and a value pass
-that starts without a score lookup uses it, and 20 leaves query word 6 unloaded in reset, so a
-score pass that starts without a query load reads another score. 22 needs
-a BF16 result exponent of 0 or less, which takes a softmax sum with an
-FP32 exponent field of at least 245, while 528 weights of at most 255 stay
-below 2^18 (a field of at most 144). 4 changes the value to which a step
-clears the sum, which only ever meets the zero factor of the step's first
-token. The tool runs at most twelve bench entries, and both levels use
-all twelve, so the `rounding` and `frames` cases are played first in the
-`flat` and `clear` runs.
+that starts without a score lookup uses it, and 20 leaves query word 6
+unloaded in reset, so a score pass that starts without a query load reads
+another score. 22 needs a BF16 result exponent of 0 or less, which takes a
+softmax sum with an FP32 exponent field of at least 245, while 528 weights
+of at most 255 stay below 2^18 (a field of at most 144). 4 changes the
+value to which a step clears the sum, which only ever meets the zero
+factor of the step's first token. The tool runs at most twelve bench
+entries, and both levels use all twelve, so the `rounding` and `frames`
+cases are played first in the `flat` and `clear` runs.
+
+## Releases
+
+- 1.1, tag `v1.1` (`ac8cb79`; layouts built at `21b9794`, signed off at
+  `952c050`): against 1.0, the register port ends an access that a core
+  reset overlaps with `reg_err`, `CLEAR` takes effect only while
+  `kv_ready` is low, the engine's insertion view counts only the `clk`
+  port registers, and the top's clock tree stage retaps late
+  port-register branches (`runs/19_port_and_clear_repairs.rst`,
+  `runs/20_register_tree_retap.rst`).
+- 1.0, tag `v1.0` (`9d59fa9`): both levels signed off
+  (`runs/17_release_signoff.rst`, `runs/18_clock_eco_signoff.rst`).
 
 ## Targets
 
@@ -181,7 +151,7 @@ off).
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels (tile first), then flat timing, the top's static IR model, the design targets, scan shift, reset and latency checks, and the hand-off views; it takes hours |
 | `make flat-timing`, `make ir-top`, `make targets` | the project's own flat timing of both levels, static IR of the top with the tiles' current along their straps, and the design targets (`doc/checks.rst`) |
 | `make reset-x`, `make scan-shift` | the four-state reset simulation and the scan shift through every chain |
-| `make mutant-proofs` | the tiles' lockstep proof, and equivalence proofs of four surviving mutants after a full reset (fails for 90 and 20, see Releases) |
+| `make mutant-proofs` | the tiles' lockstep proof, and equivalence proofs of four surviving mutants after a full reset (fails for 90 and 20, see Status) |
 | `make mutant-cases`, `make mutant-cases-fault` | directed tile cases that show mutants 90 and 20 at the tile's ports; the fault target expects no difference between equal tiles |
 | `make handoff`, `make handoff-fault` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty per mode and corner, hierarchical and flat netlists, SPEF, constraints per mode, pin files and pin tables, with checksums (`doc/integration.rst`); the fault target shows the flat netlist and pin checks failing |
 
